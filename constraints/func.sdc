@@ -77,8 +77,13 @@ set_output_delay {*}$core_outside -min 0 -add_delay [get_ports ctl_phase]
 # scan_in, the lockup latches and scan_out carry data only while scan_en is 1, and their
 # setup is timed in scan_shift; hold stays here, as for every clocked port
 set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -through [get_pins {scan_lockup_*/Q}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# each chain passes from clk_ctl to clk_core through a lockup latch on clk_ctl; here clk_ctl
+# falls with every other clk_core rise, so the latch cannot hold its data for the clk_core
+# flop after it, and the path only carries data in shift, where both ends are on clk_scan
+# and its setup and hold are timed in scan_shift
+set_false_path -through [get_pins {scan_lockup_*/Q}]
 
 # resets
 # assertion is asynchronous and release passes through the reset synchronizers, so the

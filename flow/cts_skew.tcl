@@ -1,8 +1,10 @@
+# the flow sources this file inside a procedure; the count is shared with delay_chain
+global inserted
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# leaf nets of clk_core: clock nets that drive register or macro clock pins, with the
-# latest arrival among their sinks
+# leaf nets of clk_core and clk_ctl: clock nets that drive register or macro clock pins,
+# with the latest arrival among their sinks
 proc leaf_arrivals {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -23,7 +25,11 @@ proc leaf_arrivals {} {
         continue
       }
       set pin [get_pins -quiet "[$inst getName]/$pin_name"]
-      if {$pin eq "" || [lsearch -exact [lmap clock [get_property $pin clocks] { get_full_name $clock }] clk_core] < 0} {
+      if {$pin eq ""} {
+        continue
+      }
+      set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+      if {[lsearch -exact $clocks clk_core] < 0 && [lsearch -exact $clocks clk_ctl] < 0} {
         continue
       }
       set arrival [get_property $pin arrival_max_rise]
@@ -39,18 +45,117 @@ proc leaf_arrivals {} {
   return $leaves
 }
 
-# the early leaves are delayed towards the latest ones a buffer at a time; the hub net,
-# which clocks the divider ahead of all of them, is left out
+# a chain of delay buffers ahead of a load pin
+proc delay_chain {net_name load_pins length location} {
+  global inserted
+  set block [ord::get_db_block]
+  for {set link 0} {$link < $length} {incr link} {
+    # insert_buffer appends a number to the names it is given
+    set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net $net_name -load_pins $load_pins \
+      -location $location -buffer_name clock_skew_delay]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    foreach term [$buffer_inst getITerms] {
+      if {[$term getNet] ne "NULL"} {
+        [$term getNet] setSigType CLOCK
+      }
+    }
+    set net_name [[[$buffer_inst findITerm Y] getNet] getName]
+    incr inserted
+  }
+}
+
+# the net and every net below it, through buffers and inverters only
+proc leaves_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lappend found $current
+    foreach term [$current getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set tolerance 12.0
+set stage 21.0
 set inserted 0
-for {set round 0} {$round < 12} {incr round} {
+set leaves [leaf_arrivals]
+set values [lsort -real [lmap leaf $leaves { lindex $leaf 1 }]]
+# the target leaves out the latest half percent of leaves, so that a few far sinks do not
+# delay every other leaf
+set target [lindex $values [expr {int(0.995 * ([llength $values] - 1))}]]
+foreach leaf $leaves {
+  dict set latest [[lindex $leaf 0] getName] [lindex $leaf 1]
+}
+
+# clk_ctl is delayed at its root to the depth of clk_core, since the register file
+# exchanges data with clk_core registers in both directions and an early clk_ctl would
+# need hold delay on every one of those paths
+set ctl_root [[[$block findInst u_clock_mux_ctl.u_mux] findITerm Y] getNet]
+set ctl_latest ""
+foreach net [leaves_below $ctl_root] {
+  if {[dict exists $latest [$net getName]] && ($ctl_latest eq "" || [dict get $latest [$net getName]] > $ctl_latest)} {
+    set ctl_latest [dict get $latest [$net getName]]
+  }
+}
+if {$ctl_latest ne ""} {
+  set length [expr {int(floor(($target - $ctl_latest - $tolerance / 2) / $stage))}]
+  if {$length >= 1} {
+    set loads [lmap term [$ctl_root getITerms] { expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]} }]
+    lassign [[$block findInst u_clock_mux_ctl.u_mux] getLocation] x y
+    delay_chain [$ctl_root getName] [get_pins $loads] $length [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  puts [format "cts skew: clk_ctl latest %.1f ps, %d buffers at its root" $ctl_latest [expr {max($length, 0)}]]
+}
+
+# the arrivals again, with clk_ctl delayed, so that its fine gates are not delayed twice
+estimate_parasitics -placement
+set latest {}
+foreach leaf [leaf_arrivals] {
+  dict set latest [[lindex $leaf 0] getName] [lindex $leaf 1]
+}
+
+# a fine gate whose whole tree is early is delayed ahead of the gate, which also leaves
+# its enable that much more of the cycle
+set delayed_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_cg_* [$inst getName]]} {
+    continue
+  }
+  set arrivals {}
+  foreach net [leaves_below [[$inst findITerm GCLK] getNet]] {
+    if {[dict exists $latest [$net getName]]} {
+      lappend arrivals [dict get $latest [$net getName]]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    continue
+  }
+  set length [expr {int(floor(($target - [tcl::mathfunc::max {*}$arrivals] - $tolerance / 2) / $stage))}]
+  if {$length >= 1} {
+    lassign [$inst getLocation] x y
+    delay_chain [[[$inst findITerm CLK] getNet] getName] [get_pins "[$inst getName]/CLK"] $length \
+      [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr delayed_gates
+  }
+}
+puts "cts skew: $delayed_gates fine gates delayed by $inserted buffers ahead of them"
+estimate_parasitics -placement
+
+# the early leaves are delayed towards the target by chains of buffers, each about one
+# stage long, and then corrected a buffer at a time; the hub net, which clocks the divider
+# ahead of all of them, is left out
+for {set round 0} {$round < 4} {incr round} {
   set leaves [leaf_arrivals]
   set values [lsort -real [lmap leaf $leaves { lindex $leaf 1 }]]
-  # the target is set once, and the latest half percent of leaves are left out of it, so
-  # that a few far sinks do not delay every other leaf
-  if {$round == 0} {
-    set target [lindex $values [expr {int(0.995 * ([llength $values] - 1))}]]
-  }
   puts [format "cts skew: round %d, %d leaf nets from %.1f to %.1f ps, target %.1f ps" $round [llength $leaves] \
     [lindex $values 0] [lindex $values end] $target]
   set count 0
@@ -68,18 +173,10 @@ for {set round 0} {$round < 12} {incr round} {
     if {$driver eq ""} {
       continue
     }
-
-    # only the sinks are delayed, so that a net that also feeds a deeper tree leaves it as it is
+    # only the sinks are delayed, so that a net that also feeds a deeper tree keeps its timing
+    set length [expr {$round == 0 ? max(1, int(round(($target - $arrival) / $stage))) : 1}]
     lassign [$driver getLocation] x y
-    # insert_buffer appends a number to the names it is given
-    set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net [$net getName] -load_pins [get_pins $sinks] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_skew_delay]
-    foreach term [[$block findInst [get_full_name $buffer]] getITerms] {
-      if {[$term getNet] ne "NULL"} {
-        [$term getNet] setSigType CLOCK
-      }
-    }
-    incr inserted
+    delay_chain [$net getName] [get_pins $sinks] $length [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr count
   }
   if {$count == 0} {
@@ -87,7 +184,7 @@ for {set round 0} {$round < 12} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts "cts skew: $inserted delay buffers on early leaves"
+puts "cts skew: $inserted delay buffers in all"
 
 # the few leaves later than the target hand their sinks to a near leaf at the target behind
 # the same clock gate, which clocks them at the same edge; a leaf takes at most four more
@@ -128,6 +225,7 @@ foreach entry $late {
     puts "cts skew: [$net getName] has no leaf at the target behind $domain"
     continue
   }
+  set left {}
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} {
       continue
@@ -146,7 +244,7 @@ foreach entry $late {
       }
     }
     if {$best eq ""} {
-      incr kept
+      lappend left $term
       continue
     }
     $term disconnect
@@ -154,6 +252,7 @@ foreach entry $late {
     dict incr added $best
     incr moved
   }
+  incr kept [llength $left]
 }
-puts "cts skew: [llength $late] leaves later than the target, $moved sinks moved to leaves at the target within 20 um, $kept kept"
+puts "cts skew: [llength $late] leaves later than the target, $moved sinks moved to leaves at the target within 20 um, $kept sinks kept"
 estimate_parasitics -placement

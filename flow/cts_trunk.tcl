@@ -11,6 +11,7 @@ set site_width [$row_site getWidth]
 set row_height [$row_site getHeight]
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set ::trunk_cells {}
+set ::trunk_points {}
 set hub_buffer BUFx16f_ASAP7_75t_SL
 
 # clock wires are estimated on M5 and M6, where they are routed, instead of the
@@ -99,6 +100,12 @@ proc place_at {inst point {trunk 1}} {
   lassign $point x y
   set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
   set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}]
+  # two clock cells on one spot would put two sinks of one net on one point, and the tree
+  # builder then drops one of them
+  while {[dict exists $::trunk_points "$x $y"]} {
+    incr x [expr {4 * $site_width}]
+  }
+  dict set ::trunk_points "$x $y" 1
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   if {$trunk} {
@@ -235,6 +242,11 @@ swap_to $name_buffer BUFx12f_ASAP7_75t_SL
 foreach inst [list $divider_flop $divider_inverter $name_buffer $ctl_mux \
     [only_inst u_clock_mux_ctl.u_select_inverter INV*]] offset {1.5 3.0 4.5 6.0 7.5} {
   place_at $inst [free_spot [lindex $hub 0] [expr {[lindex $hub 1] + [dbu $offset]}]] 0
+}
+# the divider's next-state gate too, so that its output net stays short
+set next_state [driver_of [[$divider_flop findITerm D] getNet]]
+if {$next_state ne ""} {
+  place_at [$next_state getInst] [free_spot [expr {[lindex $hub 0] + [dbu 2.0]}] [expr {[lindex $hub 1] + [dbu 3.0]}]] 0
 }
 
 # balanced arms

@@ -10,45 +10,10 @@ proc driver_inst {net} {
   return ""
 }
 
-# leaf nets of a region's tree: nets reached through buffers and inverters only that clock
-# at least one register
-proc leaf_nets {net} {
-  set leaves {}
-  set pending [list $net]
-  set seen {}
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    if {[dict exists $seen $current]} {
-      continue
-    }
-    dict set seen $current 1
-    set clocks_register 0
-    foreach term [$current getITerms] {
-      if {![$term isInputSignal]} {
-        continue
-      }
-      set master [[$term getInst] getMaster]
-      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-        foreach out [[$term getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend pending [$out getNet]
-          }
-        }
-      } elseif {[regexp {^(SDFH|DFF|DHL|DLL)} [$master getName]]} {
-        set clocks_register 1
-      }
-    }
-    if {$clocks_register} {
-      lappend leaves $current
-    }
-  }
-  return $leaves
-}
-
-# macro clock pins get a buffer of their own beside the macro, fed from the net that feeds
-# the nearest leaf buffer of their region's register tree, so that they are clocked at the
-# depth of the flops around them
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+# macro clock pins get a buffer of their own at the top of their region's tree, and the
+# skew step below delays it to the depth of the flops; hung on a leaf, they would put a
+# long wire on a net that also clocks flops
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set macro_nets {}
 foreach entry $::trunk_macro_pins {
   lassign $entry inst_name pin_name net_name
@@ -59,41 +24,39 @@ foreach entry $::trunk_macro_pins {
     if {$region eq "NULL"} {
       error "post cts: region net $net_name of $inst_name is gone"
     }
-    set pin_box [$term getBBox]
-    set best ""
-    set best_distance 0
-    foreach leaf [leaf_nets $region] {
-      set leaf_driver [driver_inst $leaf]
-      if {![regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
-        continue
-      }
-      lassign [$leaf_driver getLocation] x y
-      set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf_driver
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "post cts: no register leaf below $net_name for $inst_name"
-    }
-    set feed [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_[dict size $macro_nets]]
-    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    set index [dict size $macro_nets]
+    set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_$index]
+    lassign [[driver_inst $region] getLocation] x y
+    $buffer setLocation $x [expr {$y + 270 * ($index % 4 + 1)}]
     $buffer setPlacementStatus PLACED
-    set macro_net [odb::dbNet_create $block clock_macro_[dict size $macro_nets]]
+    set macro_net [odb::dbNet_create $block clock_macro_$index]
     $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect $region
     [$buffer findITerm Y] connect $macro_net
     dict set macro_nets $inst_name $macro_net
-    puts [format "post cts: %s fed from %s beside %s, %.1f um away" $inst_name [$feed getName] [$best getName] \
-      [expr {$best_distance / double([$block getDefUnits])}]]
   }
   $term connect [dict get $macro_nets $inst_name]
 }
+puts "post cts: [dict size $macro_nets] macros on buffers of their own below their regional nets"
 
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/cts_skew.tcl
+
+# every clock pin of a register, gate and macro must still be on a net
+set open_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] eq "CLOCK" || ([[$term getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF|DLL|ICG)} [$master getName]])} {
+      if {[$term getNet] eq "NULL"} {
+        lappend open_pins "[$inst getName]/[[$term getMTerm] getName]"
+      }
+    }
+  }
+}
+if {[llength $open_pins]} {
+  error "post cts: [llength $open_pins] clock pins left open: [lrange $open_pins 0 4]"
+}
 
 # port delays follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1

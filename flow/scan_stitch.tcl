@@ -70,9 +70,9 @@ proc add_cell {master name x y} {
 
 # scan flops in chain order
 # each domain in a serpentine over vertical strips from the west edge; every chain takes
-# its share of clk_core flops and then its share of clk_ctl flops, so scan_out is launched
-# on clk_ctl like the other west-edge outputs, and the one change of domain, from clk_core
-# to clk_ctl, passes a lockup latch on the launching clock
+# its share of clk_ctl flops and then its share of clk_core flops, so each scan_in, timed
+# on clk_ctl, meets a clk_ctl flop, and the one change of domain, to clk_core, whose tree
+# is the deeper one, passes a lockup latch on the launching clock
 set flops(ctl) {}
 set flops(core) {}
 foreach inst [$block getInsts] {
@@ -102,7 +102,7 @@ if {[llength $order(core)] < $chain_count || [llength $order(ctl)] < $chain_coun
 set records {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members {}
-  foreach domain {core ctl} {
+  foreach domain {ctl core} {
     set count [llength $order($domain)]
     set first [expr {($chain * $count) / $chain_count}]
     set last [expr {(($chain + 1) * $count) / $chain_count - 1}]
@@ -132,7 +132,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach member $members {
     lassign $member domain flop
     set data_in $previous_net
-    if {$previous_domain eq "core" && $domain eq "ctl"} {
+    if {$previous_domain eq "ctl" && $domain eq "core"} {
       lassign [$previous_flop getLocation] x y
       set latch [add_cell $latch_master "scan_lockup_$chain" $x $y]
       [$latch findITerm D] connect $previous_net
@@ -140,8 +140,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set data_in [output_net $latch Q]
       lappend cells [$latch getName]
       incr latches
-    } elseif {$previous_domain eq "ctl" && $domain eq "core"} {
-      error "scan stitch: chain $chain passes from clk_ctl to clk_core"
+    } elseif {$previous_domain eq "core" && $domain eq "ctl"} {
+      error "scan stitch: chain $chain passes from clk_core to clk_ctl"
     }
     [$flop findITerm SI] connect $data_in
     set previous_net [output_net $flop QN]

@@ -113,7 +113,8 @@ while {$changed} {
 }
 puts "trunk restore: $relocated delay buffers moved below the gates, $removed removed from the arms"
 
-# the trunk stays as built from here on
+# the trunk is kept from the repair after the tree; its nets stay so to the end, and
+# its cells are released before the repair after global routing
 foreach inst $::trunk_cells {
   $inst setDoNotTouch 1
 }

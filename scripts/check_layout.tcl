@@ -126,8 +126,14 @@ foreach net [$block getNets] {
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia]} {
-        foreach via_box [$box getViaBoxes] {
-          note_box [$via_box getTechLayer] [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax] [$net getName]
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] via_x via_y
+        foreach via_box [$via getBoxes] {
+          note_box [$via_box getTechLayer] [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+            [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}] [$net getName]
         }
         continue
       }
@@ -150,16 +156,21 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} {
     continue
   }
-  set transform [odb::dbTransform]
-  $transform setOrient [$inst getOrient]
-  $transform setOffset [odb::Point [lindex [$inst getOrigin] 0] [lindex [$inst getOrigin] 1]]
+  # macros stand R0 or MY, so an obstruction is shifted, and mirrored across the macro for MY
+  set box [$inst getBBox]
+  set width [$master getWidth]
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
   foreach obstruction [$master getObstructions] {
     if {[$obstruction getTechLayer] ne $m7} {
       continue
     }
-    set rect [odb::Rect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
-    $transform apply $rect
-    note_box $m7 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] "[$inst getName] obstruction"
+    set x0 [expr {$mirrored ? $width - [$obstruction xMax] : [$obstruction xMin]}]
+    set x1 [expr {$mirrored ? $width - [$obstruction xMin] : [$obstruction xMax]}]
+    note_box $m7 [expr {[$box xMin] + $x0}] [expr {[$box yMin] + [$obstruction yMin]}] \
+      [expr {[$box xMin] + $x1}] [expr {[$box yMin] + [$obstruction yMax]}] "[$inst getName] obstruction"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    fatal "[$inst getName] stands [$inst getOrient]"
   }
 }
 set reserved [expr {([llength $tracks] + $reserved_period - 1) / $reserved_period}]

@@ -79,6 +79,11 @@ set ::clock_tree_built 1
 if {[catch {source $sdc_file} message]} {
   fatal "cannot read $sdc_file: $message"
 }
+# a clock gate whose test enable is held at 1 passes no clock edge in OpenSTA, so in shift
+# the tree is timed with scan_en free; the gates pass the clock there as well
+if {$mode eq "scan_shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 # clock network from the root multiplexer: buffers, inverters, gates and multiplexers are
 # followed, and everything behind the clk_ctl multiplexer is the clk_ctl part
