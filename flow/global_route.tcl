@@ -14,6 +14,3 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "global route: $released trunk cells released for repair"
 
-# hold buffers may use the kit's delay cells, which the platform bars with its xp cells,
-# as in the repair after the tree
-unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]

@@ -1,10 +1,14 @@
 include = "signoff/alnus_agg.limits.toml"
 design = "design.json"
 
+# flow work folder, so that a trial run can be judged beside the main one
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/results/asap7/alnus_agg/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/alnus_agg/base/6_final.odb"
-gds = "build/flow/results/asap7/alnus_agg/base/6_final.gds"
+synth = "build/$flow/results/asap7/alnus_agg/base/1_2_yosys.v"
+odb = "build/$flow/results/asap7/alnus_agg/base/6_final.odb"
+gds = "build/$flow/results/asap7/alnus_agg/base/6_final.gds"
 
 [[mode]]
 name = "func"
