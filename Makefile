@@ -68,6 +68,13 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_INPUTS)
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# one ORFS step on the databases as they stand, without the stage dependencies above
+# (make step-finish STEP_NAMES="finish gds")
+STEP_NAMES ?= finish
+.PHONY: step
+step:
+	$(ORFS) $(addprefix do-,$(STEP_NAMES))
+
 # continuous integration: the flow through global placement and the checks that hold it
 .PHONY: ci-flow ci-early check-placement check-placement-bad
 ci-flow: $(RESULTS)/3_3_place_gp.odb
