@@ -92,6 +92,10 @@ set values [lsort -real [lmap leaf $leaves { lindex $leaf 1 }]]
 # the target leaves out the latest half percent of leaves, so that a few far sinks do not
 # delay every other leaf
 set target [lindex $values [expr {int(0.995 * ([llength $values] - 1))}]]
+# leaves are raised only to the floor of a window below the target; the skew limit leaves
+# room for the window, and every delay buffer left out is margin for hold at the fast corner
+set window 48.0
+set floor [expr {$target - $window}]
 foreach leaf $leaves {
   dict set latest [[lindex $leaf 0] getName] [lindex $leaf 1]
 }
@@ -107,7 +111,7 @@ foreach net [leaves_below $ctl_root] {
   }
 }
 if {$ctl_latest ne ""} {
-  set length [expr {int(floor(($target - $ctl_latest - $tolerance / 2) / $stage))}]
+  set length [expr {int(floor(($target - $window / 2 - $ctl_latest) / $stage))}]
   if {$length >= 1} {
     set loads [lmap term [$ctl_root getITerms] { expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]} }]
     lassign [[$block findInst u_clock_mux_ctl.u_mux] getLocation] x y
@@ -139,7 +143,7 @@ foreach inst [$block getInsts] {
   if {[llength $arrivals] == 0} {
     continue
   }
-  set length [expr {int(floor(($target - [tcl::mathfunc::max {*}$arrivals] - $tolerance / 2) / $stage))}]
+  set length [expr {int(floor(($floor - [tcl::mathfunc::max {*}$arrivals] - $tolerance / 2) / $stage))}]
   if {$length >= 1} {
     lassign [$inst getLocation] x y
     delay_chain [[[$inst findITerm CLK] getNet] getName] [get_pins "[$inst getName]/CLK"] $length \
@@ -150,18 +154,18 @@ foreach inst [$block getInsts] {
 puts "cts skew: $delayed_gates fine gates delayed by $inserted buffers ahead of them"
 estimate_parasitics -placement
 
-# the early leaves are delayed towards the target by chains of buffers, each about one
+# the early leaves are delayed towards the window by chains of buffers, each about one
 # stage long, and then corrected a buffer at a time; the hub net, which clocks the divider
 # ahead of all of them, is left out
 for {set round 0} {$round < 4} {incr round} {
   set leaves [leaf_arrivals]
   set values [lsort -real [lmap leaf $leaves { lindex $leaf 1 }]]
-  puts [format "cts skew: round %d, %d leaf nets from %.1f to %.1f ps, target %.1f ps" $round [llength $leaves] \
-    [lindex $values 0] [lindex $values end] $target]
+  puts [format "cts skew: round %d, %d leaf nets from %.1f to %.1f ps, window %.1f to %.1f ps" $round [llength $leaves] \
+    [lindex $values 0] [lindex $values end] $floor $target]
   set count 0
   foreach leaf $leaves {
     lassign $leaf net arrival sinks
-    if {$arrival >= $target - $tolerance} {
+    if {$arrival >= $floor - $tolerance} {
       continue
     }
     set driver ""
@@ -174,7 +178,7 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     # only the sinks are delayed, so that a net that also feeds a deeper tree keeps its timing
-    set length [expr {$round == 0 ? max(1, int(round(($target - $arrival) / $stage))) : 1}]
+    set length [expr {$round == 0 ? max(1, int(round(($floor - $arrival) / $stage))) : 1}]
     lassign [$driver getLocation] x y
     delay_chain [$net getName] [get_pins $sinks] $length [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr count

@@ -14,9 +14,9 @@ set ::trunk_cells {}
 set ::trunk_points {}
 set hub_buffer BUFx16f_ASAP7_75t_SL
 
-# clock wires are estimated on M5 and M6, where they are routed, instead of the
-# platform's 51 ohm/um
-set_wire_rc -clock -layers {M5 M6}
+# clock wires are estimated on M3 and M4: the routed clock wiring of run route-1 lay two
+# thirds on M2 to M4, and its insertion came out 17% above an estimate on M5 and M6
+set_wire_rc -clock -layers {M3 M4}
 
 proc dbu {um} {
   upvar #0 dbu dbu
@@ -201,8 +201,12 @@ foreach name {bank0 bank1} first {0 4} {
 set receive_y [expr {([lindex $receive 0 2] + [lindex $receive 0 3] + [lindex $receive 1 2] + [lindex $receive 1 3]) / 4}]
 set tap(rx) [list [expr {([lindex $receive 1 1] + [lindex $receive 2 0]) / 2}] $receive_y]
 
-# hub near the die centre
-set hub [free_spot $center_x $center_y]
+# hub in the middle of the taps' bounding box, where the longest arm, to which every arm
+# is matched, is shortest
+set tap_xs [lmap name {tx_control bank0 bank1 rx} { lindex $tap($name) 0 }]
+set tap_ys [lmap name {tx_control bank0 bank1 rx} { lindex $tap($name) 1 }]
+set hub [free_spot [expr {([tcl::mathfunc::min {*}$tap_xs] + [tcl::mathfunc::max {*}$tap_xs]) / 2}] \
+  [expr {([tcl::mathfunc::min {*}$tap_ys] + [tcl::mathfunc::max {*}$tap_ys]) / 2}]]
 puts [format "clock trunk: hub at %.2f %.2f um, die centre %.2f %.2f um" [um [lindex $hub 0]] [um [lindex $hub 1]] \
   [um $center_x] [um $center_y]]
 
@@ -318,58 +322,14 @@ foreach name $gate_names {
   }
 }
 
-# clock gates and multiplexers on SLVT; every gate is sized for its load and every fine
-# gate sits among its sinks, so that no gate drives a long wire into its tree
+# clock gates and multiplexers on SLVT
 foreach inst [list $root_mux $ctl_mux] {
   swap_to $inst AO22x2_ASAP7_75t_SL
 }
 foreach name $gate_names {
   swap_to $gate($name) ICGx8DC_ASAP7_75t_SL
 }
-set regional [lmap name $gate_names { set gate($name) }]
-set fine_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $regional} {
-    continue
-  }
-  set loads {}
-  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$term isInputSignal]} {
-      lappend loads [$term getInst]
-    }
-  }
-  set count [llength $loads]
-  set size [expr {$count >= 256 ? "x5" : $count >= 64 ? "x3" : $count >= 16 ? "x2" : "x1"}]
-  swap_to $inst ICG${size}_ASAP7_75t_SL
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign [$load getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  place_at $inst [free_spot [expr {$sum_x / max($count, 1)}] [expr {$sum_y / max($count, 1)}]] 0
-  incr fine_gates
-}
-puts "clock trunk: $fine_gates fine gates sized and placed among their sinks"
-
-# macro clock pins leave the regional nets for the tree build and join a leaf of their
-# region's register tree afterwards; otherwise the builder clocks them from its macro tree,
-# well ahead of the flops
-set ::trunk_macro_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getSigType] ne "CLOCK" || [$term getNet] eq "NULL"} {
-      continue
-    }
-    lappend ::trunk_macro_pins [list [$inst getName] [[$term getMTerm] getName] [[$term getNet] getName]]
-    $term disconnect
-  }
-}
-puts "clock trunk: [llength $::trunk_macro_pins] macro clock pins held back from the tree build"
+source $::env(FLOW_SCRIPTS)/cts_leaf.tcl
 
 # trunk wiring: double spacing on M5 and M6 at the layers' minimum widths
 set tech [$db getTech]

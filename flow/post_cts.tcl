@@ -1,43 +1,18 @@
 set block [ord::get_db_block]
+
+# enable and scan enable nets of the gate copies, repaired ahead of the trunk restore,
+# which marks the regional gates do-not-touch
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/resize_scan_enable.tcl
+repair_design
+source $::env(FLOW_SCRIPTS)/restore_scan_enable.tcl
+
 source $::env(FLOW_SCRIPTS)/trunk_restore.tcl
 
-proc driver_inst {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return ""
+# leaf nets back to ordinary clock nets for routing
+foreach name $::clock_leaf_nets {
+  [$block findNet $name] clearSpecial
 }
-
-# macro clock pins get a buffer of their own at the top of their region's tree, and the
-# skew step below delays it to the depth of the flops; hung on a leaf, they would put a
-# long wire on a net that also clocks flops
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set macro_nets {}
-foreach entry $::trunk_macro_pins {
-  lassign $entry inst_name pin_name net_name
-  set inst [$block findInst $inst_name]
-  set term [$inst findITerm $pin_name]
-  if {![dict exists $macro_nets $inst_name]} {
-    set region [$block findNet $net_name]
-    if {$region eq "NULL"} {
-      error "post cts: region net $net_name of $inst_name is gone"
-    }
-    set index [dict size $macro_nets]
-    set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_$index]
-    lassign [[driver_inst $region] getLocation] x y
-    $buffer setLocation $x [expr {$y + 270 * ($index % 4 + 1)}]
-    $buffer setPlacementStatus PLACED
-    set macro_net [odb::dbNet_create $block clock_macro_$index]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $region
-    [$buffer findITerm Y] connect $macro_net
-    dict set macro_nets $inst_name $macro_net
-  }
-  $term connect [dict get $macro_nets $inst_name]
-}
-puts "post cts: [dict size $macro_nets] macros on buffers of their own below their regional nets"
 
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/cts_skew.tcl
@@ -64,9 +39,12 @@ source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/trunk_report.tcl
 
-# hold buffers may use the kit's delay cells, which the platform bars with its xp cells
+# hold buffers may use the kit's delay cells, which the platform bars with its xp cells;
+# POST_CTS_REPAIR=0 leaves out the repair, for clock tree studies only
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
-repair_timing_helper
+if {![info exists ::env(POST_CTS_REPAIR)] || $::env(POST_CTS_REPAIR)} {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
