@@ -70,9 +70,5 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
-# no repair on global-route parasitics: their estimate puts several hundred ps of slew on
-# clock nets that the tree step saw clean, and hold repair against it ran for hours on scan
-# paths; timing is judged on the extracted layout instead
-export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layer_rc.tcl

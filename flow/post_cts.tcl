@@ -33,6 +33,16 @@ if {[llength $open_pins]} {
   error "post cts: [llength $open_pins] clock pins left open: [lrange $open_pins 0 4]"
 }
 
+# a net named like an instance breaks the netlist that the simulators and sign-off read
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "post cts: $renamed nets renamed apart from instances"
+
 # port delays follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)

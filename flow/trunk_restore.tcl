@@ -64,7 +64,7 @@ foreach name {tx_control bank0 bank1 rx} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clock_region_delay_${name}_$index]
     $buffer setLocation [expr {$x + 1000 * ($index % 4)}] [expr {$y + 270 * (1 + $index / 4)}]
     $buffer setPlacementStatus PLACED
-    set next [odb::dbNet_create $block clock_region_delay_${name}_$index]
+    set next [odb::dbNet_create $block clock_region_${name}_$index]
     $next setSigType CLOCK
     [$buffer findITerm Y] connect $previous
     [$buffer findITerm A] connect $next

@@ -98,10 +98,16 @@ foreach net [$block getNets] {
     while {[$iterator getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} {
-        foreach box [$shape getViaBoxes] {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] via_x via_y
+        foreach box [$via getBoxes] {
           set layer [$box getTechLayer]
           if {[$layer getType] eq "ROUTING"} {
-            note_box $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]
+            note_box $layer [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+              [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}] [$net getName]
             if {[$layer getRoutingLevel] > [$top getRoutingLevel]} {
               dict set above [$net getName] [$layer getName]
             }
