@@ -380,3 +380,12 @@ crosses regions, so macro outputs are registered in their channel. An input on t
 941 - 380 - 28 = 533 ps before derate and one on the north edge 443 ps, so the first and last register of every
 port sits at its pin. A regional gate enable has one cycle less the difference between its register's clock and
 the early clock at the gate.
+
+RTL freeze
+----------
+
+The RTL, the macro models and ``design.json`` are frozen at commit 7b46680. The first pass to GDS and sign-off
+(run route-1) called for no change to them: its misses lie in the clock tree, hold and slew repair, a supply
+via rule and a naming fault in the flow. Sign-off's coverage check reaches 99.5% of lines and branches and runs
+in CI. From here on an RTL change needs a reason from a report, a review finding or a failing test, and its
+commit names that reason.

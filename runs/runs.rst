@@ -68,3 +68,13 @@ with macros, in um2.
      - not run
      - --
      - cts-trunk-1
+   * - route-1
+     - bd6df11
+     - GDS and a full sign-off run, both modes
+     - -60
+     - -943
+     - -153
+     - 0
+     - 0 (router); 14 (deck)
+     - 15,684 (cells only, sign-off)
+     - route-1
