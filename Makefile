@@ -28,7 +28,7 @@ GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl
 PLACE_INPUTS = flow/resize_scan_enable.tcl flow/restore_scan_enable.tcl
 CTS_INPUTS = flow/cts_trunk.tcl flow/cts_leaf.tcl flow/trunk_restore.tcl flow/cts_skew.tcl flow/post_cts.tcl flow/trunk_report.tcl \
 	constraints/func.sdc
-ROUTE_INPUTS = flow/global_route.tcl
+ROUTE_INPUTS = flow/global_route.tcl flow/global_route_post.tcl
 FINAL_INPUTS = flow/final_layer_rc.tcl
 
 .PHONY: synth floorplan global-place place cts route final
@@ -148,7 +148,7 @@ signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final
 	status=0; \
-	signoff run signoff/alnus_agg.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/alnus_agg.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in clock-report check-layout check-floorplan scan-shift four-state idle-power; do \
 	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(RESULTS)/3_place.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

@@ -38,7 +38,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen spaces the M6-M7 and M7-M8 cuts closer than the deck allows, and the M8-M9 ones
 # fail the GDS check, so each gets an explicit cut pitch
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+# the M7 straps end at the edge of the last M8 strap, so a full column of 21 cuts leaves its
+# end cut 4 nm inside the strap end (V7.M7.EN.1 at the north edge in run route-1); 19 cuts
+# leave 82 nm
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078 -max_rows 19
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grids

@@ -1,0 +1,15 @@
+# slew and capacitance repair on global-route parasitics, without the timing repair of the
+# stock flow: in run route-1 the router's detours left 352 pins over the slew limit (long
+# scan and data nets), while the stock setup and hold repair at this stage took 80 minutes
+# and its incremental reroute after legalisation did not end within 35 more (run of
+# commit a24de47, stopped). Hold stays with the repair after the tree.
+puts "global route: slew and capacitance repair on global-route parasitics"
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
