@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = constraints/func.sdc flow/floorplan_size.tcl flow/scan_swap.t
 	flow/floorplan_post_pdn.tcl flow/pins.tcl flow/m7_reserve.tcl
 GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl
 PLACE_INPUTS = flow/resize_scan_enable.tcl flow/restore_scan_enable.tcl
-CTS_INPUTS = flow/cts_trunk.tcl flow/cts_leaf.tcl flow/trunk_restore.tcl flow/cts_skew.tcl flow/post_cts.tcl flow/trunk_report.tcl \
+CTS_INPUTS = flow/cts_trunk.tcl flow/cts_leaf.tcl flow/clock_repeaters.tcl flow/trunk_restore.tcl flow/cts_skew.tcl flow/post_cts.tcl flow/trunk_report.tcl \
 	constraints/func.sdc
 ROUTE_INPUTS = flow/global_route.tcl flow/global_route_post.tcl
 FINAL_INPUTS = flow/final_layer_rc.tcl

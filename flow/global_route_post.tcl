@@ -5,7 +5,11 @@
 # commit a24de47, stopped). Hold stays with the repair after the tree.
 puts "global route: slew and capacitance repair on global-route parasitics"
 estimate_parasitics -global_routing
+# the scan enable tree, which reaches every scan flop and gate copy, is repaired too
+# (gate copy SE pins at 492 ps of slew at SS in the first run with this hook)
+source $::env(FLOW_SCRIPTS)/resize_scan_enable.tcl
 repair_design_helper
+source $::env(FLOW_SCRIPTS)/restore_scan_enable.tcl
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt

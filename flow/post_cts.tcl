@@ -15,6 +15,10 @@ foreach name $::clock_leaf_nets {
 }
 
 estimate_parasitics -placement
+
+# repeaters on long clock wires below the trunk
+source $::env(FLOW_SCRIPTS)/clock_repeaters.tcl
+estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/cts_skew.tcl
 
 # every clock pin of a register, gate and macro must still be on a net
