@@ -4,6 +4,7 @@ route-2: make signoff from a clean checkout
 ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 1e4baa7: the whole flow from
 synthesis to GDS (leaf drivers below the trunk gates, slew and capacitance repair at global routing, 19 cuts in
 each M7 to M8 supply stack), then ``signoff run signoff/alnus_agg.toml`` in full, both modes, and every own check.
+``make signoff`` failed: the sign-off run and ``make clock-report`` failed, every other own check passed.
 Synthesis to GDS took 68 minutes (tree stage 23, detailed routing 16 on twelve threads), the sign-off run 27.
 
 .. image:: route-2.png
@@ -40,7 +41,9 @@ Own checks
    * - ``make four-state``
      - passes
    * - ``make idle-power``
-     - IDLE_RESULT
+     - passes: idle ratio 10.38% against 15%, at TT on the routed SPEF (standard cells 5.94 mW idle, 4.64 of it
+       clock, against 57.23 mW in the workload; all four regional gates closed in the idle window). The macros'
+       1.80 and 47.64 mW rest on the abstract SRAM views, are estimates and are not in the ratio
 
 Sign-off
 --------
