@@ -78,3 +78,13 @@ with macros, in um2.
      - 0 (router); 14 (deck)
      - 15,684 (cells only, sign-off)
      - route-1
+   * - route-2
+     - 1e4baa7
+     - ``make signoff`` from a clean checkout: GDS, full sign-off, own checks
+     - -33
+     - -1,527
+     - -121
+     - 0
+     - 0 (router); 0 (deck)
+     - 14,655 (cells only, sign-off)
+     - route-2
