@@ -7,40 +7,55 @@ of per-rank slots. On receive it splits arriving messages back into per-rank lin
 AXI4-Lite register file on the divided clock, full scan and a planned clock trunk with four regional gates. It is
 implemented flat as one level, `alnus_agg`.
 
-![Placed layout, run place-1](runs/place-1.png)
+![Routed layout, run route-2](runs/route-2.png)
 
-Placed layout of run place-1: macros grey, flops colored by the regional gate that clocks them (orange transmit
+Routed layout of run route-2: macros grey, flops colored by the regional gate that clocks them (orange transmit
 control, green bank group 0, teal bank group 1, purple receive, red ungated, blue `clk_ctl`).
 
 ## Targets and results
 
-The design is not signed off. The flow has reached detailed placement; the planned clock trunk is being built,
-and no routed layout or full sign-off run exists yet. Each figure names the run that made it (records in
-`runs/`); bench figures are from `signoff run signoff/alnus_agg.toml --only lock,design,bench,coverage,mutants,goals`
-at commit a532c26.
+The design is not signed off. It is routed to GDS with no router or deck violation, and the full sign-off run
+in both modes fails on hold, setup at SS, slew, clock port skew, IR drop and the RTL comparison; every miss
+stands in `signoff/pending` with its figure and run. The RTL is frozen at commit 7b46680 (specification,
+section "RTL freeze"); from there on an RTL change needs a reason from a report, a review finding or a failing
+test. Each figure names the run that made it (records in `runs/`); bench figures are from the sign-off run of
+route-2.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock at SS | 941 ps | placed WNS -3 ps, TNS -3 ps (ideal clocks, estimated wires) | place-1 |
-| setup at SS, hold at SS and FF, both modes, sign-off | no violation | not run; the stock clock tree left -378 ps setup and -731 ps hold | cts-stock-1 |
+| setup at SS, both modes, sign-off | no violation | -32.9 ps in `func` (83 endpoints, from the core reset synchronizer) | route-2 |
+| hold at SS, TT and FF, both modes, sign-off | no violation | -94.4, -104.8 and -121.2 ps (3,159 endpoints at FF) | route-2 |
 | transmit throughput, sustained workload | at least 85 lines per 100 cycles | 93.8 (92.7 at 24 contexts, 97.0 at 48) | bench `test=workload`, `make bench-sizes` |
 | receive throughput, sustained workload | at least 85 lines per 100 cycles | 100.0 | bench `test=workload` |
 | header latency at an idle `msg_out` | at most 9 cycles | 7 | bench `test=latency` |
 | even nodes only, one node only | at least 85 lines per 100 cycles | 100.0, 100.0 | bench `test=order` |
-| insertion delay, skew, gate spread | 350 / 420 ps, 80 ps, 20 ps | not met yet; no planned trunk built | cts-stock-1 |
-| idle standard-cell power over workload | at most 15% | 4.54% (estimate: placement parasitics, abstract SRAM views) | power-1 |
-| static IR drop | at most 3% per rail | not run | -- |
-| SLVT share of instances | at most 35% | 4.4% | place-1 |
-| outline and utilization | 2.5:1, 54% at the start | 378.0 x 151.2 um die, 54.7% placed | place-1 |
-| every third M7 track free | reserved across the block | blocked by the floorplan script; not yet checked on a routed database | place-1 |
-| size | about 50,000 placed instances, 24 to 48 contexts | 60,475 cells and 6,821 taps at 32 contexts | size-1, place-1 |
+| insertion delay to every `clk_core` sink, at SS | 350 ps | 554.8 ps | route-2, `make clock-report` |
+| insertion through the divider, at SS | 420 ps | 420.0 ps (a fail at the limit) | route-2, `make clock-report` |
+| skew across `clk_core` with macro clock pins | 80 ps | 195.8 ps at SS | route-2, `make clock-report` |
+| spread of the trunk at the four regional gates | 20 ps | 12.8 ps at SS, 11.0 at FF | route-2, `make clock-report` |
+| port registers from the mean arrival, sign-off | 47 ps | 129.3 ps (223 of 3,184) | route-2 |
+| idle standard-cell power over workload | at most 15% | 10.38% (TT, routed SPEF; macro power, an estimate from the abstract SRAM views, left out) | route-2, `make idle-power` |
+| static IR drop, sign-off | at most 3% per rail | 7.58% VDD, 7.40% VSS (estimate: macro power from the specification) | route-2 |
+| SLVT share of instances | at most 35% | 9.8% (7,930 of 80,897) | route-2, `make check-layout` |
+| outline and utilization | 2.5:1, 54% at the start | die 378.0 x 151.2 um, core 373.68 x 146.88 um (54,886 um2), 54.7% placed, 59.7% routed | route-2, `make check-floorplan`, `make check-layout` |
+| every third M7 track free, no signal above M7 | reserved across the block | 1,969 of 5,906 tracks free; none above M7 | route-2, `make check-layout` |
+| routing and decks, sign-off | no violation | 0 router violations, 0 deck markers, LVS by tracing passes | route-2 |
+| size | about 50,000 placed instances, 24 to 48 contexts | 53,708 logic cells in the synthesized netlist, 80,897 placed cells after the tree and repair (sign-off's counts), at 32 contexts | route-2 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | sign-off `mutants` |
-| coverage | 90% of lines and branches | 99.5% and 99.5% | sign-off `coverage` |
-| scan shift through every chain | every chain | 16 chains of 1,328 or 1,329, no wrong bit | `make scan-shift` on the globally placed database |
+| coverage | 90% of lines and branches | 99.5% and 99.5% | sign-off `coverage`, in CI |
+| scan shift through every chain | every chain | 16 chains of 1,328 or 1,329 flops, no wrong bit, on the routed netlist | route-2, `make scan-shift` |
 | no unknown control output after reset | four-state run | none | `make four-state` |
 
-Every check of the full sign-off run that waits for the routed layout stands in `signoff/pending` with its
-figure, and so do the project's own clock, layout and idle power checks.
+`make signoff` last ran on commit 1e4baa7, from a clean clone, as run route-2: it failed, because the sign-off
+run and `make clock-report` failed; `check-layout`, `check-floorplan`, `scan-shift`, `four-state` and
+`idle-power` passed. Synthesis to GDS took 68 minutes on twelve threads, the sign-off run 27 and the own checks
+about 25.
+
+The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
+spread (`make clock-report`), free M7 tracks, top layer, SLVT share, outline and utilization
+(`make check-layout`, `make check-floorplan`), scan shift (`make scan-shift`), the idle ratio
+(`make idle-power`) and the four-state reset run (`make four-state`). Each has a `-bad` target that must fail.
+No check of the sign-off command is open as a fault of the command itself.
 
 ## Building and testing
 
@@ -50,11 +65,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icaru
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after a check of the tools |
-| `make ci` | sign-off's lock, design, bench, coverage, mutant and goal checks; the flow through global placement with the floorplan, macro and supply checks; `signoff --early` on that database; the scan shift and four-state checks; and every own check on its bad input, which must fail. It took 28 minutes on 8 threads |
+| `make ci` | sign-off's lock, design, bench, coverage, mutant and goal checks; the flow through global placement with the floorplan, macro and supply checks; `signoff --early` on that database; the scan shift and four-state checks; and the floorplan, placement and four-state checks on their bad inputs, which must fail. It took 27 minutes on 8 threads at commit 1e4baa7 |
 | `make bench-sizes` | the bench at 24 and 48 contexts |
 | `make idle-power` | the idle power ratio on a gate-level netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, each restarting from the stage whose inputs changed |
-| `make signoff` | the whole flow from a clean checkout to GDS, then the full sign-off run and the project's own checks |
+| `make signoff` | the whole flow from a clean checkout to GDS, then the full sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 
 `build/` holds every generated file and is not committed.
 
