@@ -70,15 +70,16 @@ which nothing was run. Bench runs are named by their ``+test`` argument.
        track; 0.064 um is not a legal M6 or M7 width.
      - serious
      - Trunk on M5 and M6 at legal widths with double spacing; M7 carries only minimum-width signals.
-     - ``make check-layout`` on the routed database (run route-1: 1,969 of 5,906 M7 tracks free of metal, no
-       signal above M7); sign-off ``drc`` (run route-1: no trunk marker; 14 V7 enclosure markers on the supply
-       stacks at the north edge)
+     - ``make check-layout`` on the routed database (runs route-1 and route-2: 1,969 of 5,906 M7 tracks free of
+       metal, no signal above M7); sign-off ``drc`` (run route-1: no trunk marker, 14 V7 enclosure markers on the
+       supply stacks at the north edge; run route-2, with 19 cuts in those stacks: no marker)
    * - DR-10
      - A divider on a balanced leaf brings ``clk_ctl`` sinks to about 545 ps against 420.
      - serious
      - The divider is clocked from the trunk hub, its clock pin left out of the skew figure.
      - ``make clock-report`` at every corner (run route-1: 620 ps through the divider at SS and 407 ps at FF,
-       with 29 clock nets unextracted); run cts-stock-1 showed the fault with the stock tree
+       with 29 clock nets unextracted; run route-2: 420.0 ps at SS, a fail at the limit, and 277.4 ps at FF); run
+       cts-stock-1 showed the fault with the stock tree
    * - DR-11
      - Root multiplexer, regional ICG and a fine ICG reach about 415 ps of insertion against 350; ungated
        handshake registers beside gated data registers sit about 70 ps apart.
@@ -86,7 +87,8 @@ which nothing was run. Bench runs are named by their ``+test`` argument.
      - Budget of 150 ps to a regional gate, 35 ps through it and 165 ps below it; SLVT trunk allowed; every
        register of a stream buffer behind one gate level.
      - ``make clock-report`` and sign-off ``clocks`` (run route-1: insertion 754 ps at SS against 350, gate
-       spread 11 ps, port registers up to 56 ps from the mean against 47); not met
+       spread 11 ps, port registers up to 56 ps from the mean against 47; run route-2: insertion 554.8 ps,
+       skew 195.8 ps, gate spread 12.8 ps, port registers up to 129.3 ps from the mean); not met
    * - DR-12
      - A path between regions loses the skew and the unshared-clock derate, about 760 ps of 870, and about 470 ps
        after a macro read.
