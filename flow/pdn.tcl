@@ -18,9 +18,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 
 # M7 carries only the via stacks from M6 to M8, as minimum-width straps on tracks whose
 # index is 1 modulo 3, so that they stay off the reserved tracks (index 0 modulo 3);
-# pitch and spacing are whole multiples of three tracks. At a minimum width M7 is the most
-# resistive layer of the stack (12.5 ohm/um): with a strap of each net every 84 tracks the
-# sign-off drop was 7.6% (run route-2). One every 24 tracks takes a twelfth of M7.
+# pitch and spacing are whole multiples of three tracks
 set m7_pitch 0.064
 set m7_first 0.016
 set m7_width 0.032
@@ -29,8 +27,8 @@ while {$m7_track % 3 != 1} {
   incr m7_track
 }
 set m7_offset [expr {$m7_first + $m7_track * $m7_pitch - $m7_width / 2 - $core_x0}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {12 * $m7_pitch - $m7_width}] \
-  -pitch [expr {24 * $m7_pitch}] -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {42 * $m7_pitch - $m7_width}] \
+  -pitch [expr {84 * $m7_pitch}] -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 
@@ -47,14 +45,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078 -max_rows 19
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grids
-# the macros' supply pins are M4 bars. The core grid's M5 straps (one of each net every
-# 5.4 um) left the 8.4 um wide register files on one or two straps for 2 mW each, and
-# those were the worst points of run route-2 (53 mV). Over each macro, M5 straps of each
-# net every 1.08 um and M6 straps every 2.16 um carry the current up to M7.
+# the macros' supply pins are M4 bars, reached from the M5 straps over them
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)] -default
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
