@@ -40,6 +40,10 @@ Own checks
      - passes: 16 chains on the routed netlist, no wrong bit
    * - ``make four-state``
      - passes
+   * - ``make idle-power-bad``, ``clock-report-bad``, ``check-layout-bad``, ``scan-shift-bad``
+     - each failed, as it must, on this run's databases: idle ratio 100% with the workload given as idle; skew
+       195.8 ps against a limit of 5 ps; one reserved M7 track carrying a drawn wire; 2 of 16 chains wrong with
+       two scan inputs crossed
    * - ``make idle-power``
      - passes: idle ratio 10.38% against 15%, at TT on the routed SPEF (standard cells 5.94 mW idle, 4.64 of it
        clock, against 57.23 mW in the workload; all four regional gates closed in the idle window). The macros'

@@ -7,6 +7,10 @@ nets below the trunk that were longer than 60 um, and the scan enable tree repai
 routing. The supply grid is still that of commit 1e4baa7. Then ``signoff run signoff/alnus_agg.toml -D flow=flowB
 --record`` in full and the own checks on the routed database.
 
+.. image:: route-3.png
+
+Flops are colored by the regional gate that clocks them, as in run place-1.
+
 Why
 ---
 
@@ -49,7 +53,8 @@ Own checks
 Sign-off
 --------
 
-The run failed. Against route-2:
+The run ended SIGNOFF OPEN: every check that failed stands in ``signoff/pending`` (rtl, ir, slack, clocks,
+electrical). Against route-2:
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +87,7 @@ The run failed. Against route-2:
      - passes, with the allowed items of the specification listed
    * - clocks
      - port skew 129.3 ps, clock pin slew 62.2 ps
-     - CLOCKS_RESULT
+     - port registers up to 62.4 ps from the mean (193 of 3,184), clock pin slew 68.4 ps at TT (63 pins)
 
 Lock, size, structure, placement, design, bench, coverage, mutants, crossings, grid, equiv, parasitics,
 corners, lvs, power, macros, routing, gatesim and drc passed.

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Setup figures are at SS with 5% derates and the
+Each row is one run of the flow that decided something. ``runs/signoff.csv`` is generated: the sign-off command
+writes it with ``--record`` (last from run route-3), and it is not edited by hand. Setup figures are at SS with 5% derates and the
 uncertainty in, hold at FF. Placed figures use ideal clocks and estimated wires. Area is the standard-cell area
 with macros, in um2.
 
@@ -88,3 +89,13 @@ with macros, in um2.
      - 0 (router); 0 (deck)
      - 14,655 (cells only, sign-off)
      - route-2
+   * - route-3
+     - a5b5ecc (scripts of the tree and routing)
+     - tree to GDS on the placement of route-2, full sign-off, own checks
+     - -37
+     - -142
+     - -66
+     - 0
+     - 0 (router); 0 (deck)
+     - 14,453 (cells only, sign-off)
+     - route-3

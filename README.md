@@ -7,54 +7,61 @@ of per-rank slots. On receive it splits arriving messages back into per-rank lin
 AXI4-Lite register file on the divided clock, full scan and a planned clock trunk with four regional gates. It is
 implemented flat as one level, `alnus_agg`.
 
-![Routed layout, run route-2](runs/route-2.png)
+![Routed layout, run route-3](runs/route-3.png)
 
-Routed layout of run route-2: macros grey, flops colored by the regional gate that clocks them (orange transmit
+Routed layout of run route-3: macros grey, flops colored by the regional gate that clocks them (orange transmit
 control, green bank group 0, teal bank group 1, purple receive, red ungated, blue `clk_ctl`).
 
 ## Targets and results
 
-The design is not signed off. It is routed to GDS with no router or deck violation, and the full sign-off run
-in both modes fails on hold, setup at SS, slew, clock port skew, IR drop and the RTL comparison; every miss
-stands in `signoff/pending` with its figure and run. The RTL is frozen at commit 7b46680 (specification,
+The design is not signed off. It is routed to GDS with no router or deck violation, and the latest full
+sign-off run in both modes (route-3) ends SIGNOFF OPEN: setup at SS, hold, slew, clock port skew and clock pin
+slew, IR drop and the RTL comparison miss, and each miss stands in `signoff/pending` with its figure and run.
+The clock report misses insertion and skew. The RTL is frozen at commit 7b46680 (specification,
 section "RTL freeze"); from there on an RTL change needs a reason from a report, a review finding or a failing
 test. Each figure names the run that made it (records in `runs/`); bench figures are from the sign-off run of
-route-2.
+route-3.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, both modes, sign-off | no violation | -32.9 ps in `func` (83 endpoints, from the core reset synchronizer) | route-2 |
-| hold at SS, TT and FF, both modes, sign-off | no violation | -94.4, -104.8 and -121.2 ps (3,159 endpoints at FF) | route-2 |
+| setup at SS, both modes, sign-off | no violation | -36.8 ps in `func` (15 endpoints, into a staging macro's write data) | route-3 |
+| hold at SS, TT and FF, both modes, sign-off | no violation | -36.4, -52.3 and -66.2 ps in `func` (1,403 endpoints at FF); -103.0 ps at FF in `scan_shift` | route-3 |
 | transmit throughput, sustained workload | at least 85 lines per 100 cycles | 93.8 (92.7 at 24 contexts, 97.0 at 48) | bench `test=workload`, `make bench-sizes` |
 | receive throughput, sustained workload | at least 85 lines per 100 cycles | 100.0 | bench `test=workload` |
 | header latency at an idle `msg_out` | at most 9 cycles | 7 | bench `test=latency` |
 | even nodes only, one node only | at least 85 lines per 100 cycles | 100.0, 100.0 | bench `test=order` |
-| insertion delay to every `clk_core` sink, at SS | 350 ps | 554.8 ps | route-2, `make clock-report` |
-| insertion through the divider, at SS | 420 ps | 420.0 ps (a fail at the limit) | route-2, `make clock-report` |
-| skew across `clk_core` with macro clock pins | 80 ps | 195.8 ps at SS | route-2, `make clock-report` |
-| spread of the trunk at the four regional gates | 20 ps | 12.8 ps at SS, 11.0 at FF | route-2, `make clock-report` |
-| port registers from the mean arrival, sign-off | 47 ps | 129.3 ps (223 of 3,184) | route-2 |
+| insertion delay to every `clk_core` sink, at SS | 350 ps | 494.0 ps | route-3, `make clock-report` |
+| insertion through the divider, at SS | 420 ps | 421.6 ps | route-3, `make clock-report` |
+| skew across `clk_core` with macro clock pins | 80 ps | 132.8 ps at SS | route-3, `make clock-report` |
+| spread of the trunk at the four regional gates | 20 ps | 10.5 ps at SS, 8.8 at FF | route-3, `make clock-report` |
+| port registers from the mean arrival, sign-off | 47 ps | 62.4 ps (193 of 3,184) | route-3 |
+| clock pin slew at TT, sign-off | 60 ps | 68.4 ps (63 of 21,281 pins) | route-3 |
+| signal slew, sign-off | 320 ps | 457 ps at SS (396 pins) | route-3 |
 | idle standard-cell power over workload | at most 15% | 10.38% (TT, routed SPEF; macro power, an estimate from the abstract SRAM views, left out) | route-2, `make idle-power` |
-| static IR drop, sign-off | at most 3% per rail | 7.58% VDD, 7.40% VSS (estimate: macro power from the specification) | route-2 |
-| SLVT share of instances | at most 35% | 9.8% (7,930 of 80,897) | route-2, `make check-layout` |
-| outline and utilization | 2.5:1, 54% at the start | die 378.0 x 151.2 um, core 373.68 x 146.88 um (54,886 um2), 54.7% placed, 59.7% routed | route-2, `make check-floorplan`, `make check-layout` |
-| every third M7 track free, no signal above M7 | reserved across the block | 1,969 of 5,906 tracks free; none above M7 | route-2, `make check-layout` |
-| routing and decks, sign-off | no violation | 0 router violations, 0 deck markers, LVS by tracing passes | route-2 |
-| size | about 50,000 placed instances, 24 to 48 contexts | 53,708 logic cells in the synthesized netlist, 80,897 placed cells after the tree and repair (sign-off's counts), at 32 contexts | route-2 |
+| static IR drop, sign-off | at most 3% per rail | 7.51% VDD, 7.33% VSS (estimate: macro power from the specification) | route-3 |
+| SLVT share of instances | at most 35% | 9.7% (7,667 of 78,996) | route-3, `make check-layout` |
+| outline and utilization | 2.5:1, 54% at the start | die 378.0 x 151.2 um, core 373.68 x 146.88 um (54,886 um2), 54.7% placed, 59.4% routed | route-2 and route-3, `make check-floorplan`, `make check-layout` |
+| every third M7 track free, no signal above M7 | reserved across the block | 1,969 of 5,906 tracks free; none above M7 | route-3, `make check-layout` |
+| routing and decks, sign-off | no violation | 0 router violations, 0 deck markers, LVS by tracing passes | route-3 |
+| size | about 50,000 placed instances, 24 to 48 contexts | 53,708 logic cells in the synthesized netlist, 78,996 placed cells after the tree and repair (sign-off's counts), at 32 contexts | route-3 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.5% and 99.5% | sign-off `coverage`, in CI |
-| scan shift through every chain | every chain | 16 chains of 1,328 or 1,329 flops, no wrong bit, on the routed netlist | route-2, `make scan-shift` |
+| scan shift through every chain | every chain | 16 chains of 1,328 or 1,329 flops, no wrong bit, on the routed netlist | route-2 and route-3, `make scan-shift` |
 | no unknown control output after reset | four-state run | none | `make four-state` |
 
 `make signoff` last ran on commit 1e4baa7, from a clean clone, as run route-2: it failed, because the sign-off
 run and `make clock-report` failed; `check-layout`, `check-floorplan`, `scan-shift`, `four-state` and
 `idle-power` passed. Synthesis to GDS took 68 minutes on twelve threads, the sign-off run 27 and the own checks
-about 25.
+about 25. Run route-3 is the flow of the current scripts from the clock tree on (repeaters on long clock wires,
+scan enable repair at global routing), run on the placed database of route-2: the stages up to placement are
+the same as at 1e4baa7. A denser supply grid was tried and taken back (run record route-3).
 
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
 spread (`make clock-report`), free M7 tracks, top layer, SLVT share, outline and utilization
 (`make check-layout`, `make check-floorplan`), scan shift (`make scan-shift`), the idle ratio
-(`make idle-power`) and the four-state reset run (`make four-state`). Each has a `-bad` target that must fail.
+(`make idle-power`) and the four-state reset run (`make four-state`). Each has a `-bad` target that must fail; `idle-power-bad`, `clock-report-bad`, `check-layout-bad` and
+`scan-shift-bad` were seen to fail on the databases of run route-2, and CI runs the floorplan, placement and
+four-state ones.
 No check of the sign-off command is open as a fault of the command itself.
 
 ## Building and testing
