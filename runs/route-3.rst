@@ -48,7 +48,9 @@ Own checks
    * - ``make scan-shift``
      - passes: 16 chains, no wrong bit
    * - ``make idle-power``
-     - IDLE_RESULT
+     - passes: idle ratio 10.37% against 15% at TT on the routed SPEF (standard cells 5.70 mW idle, 4.40 of it
+       clock, against 54.99 mW in the workload); the macros' 1.80 and 47.64 mW are estimates from the abstract
+       SRAM views and are not in the ratio
 
 Sign-off
 --------

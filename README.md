@@ -37,7 +37,7 @@ route-3.
 | port registers from the mean arrival, sign-off | 47 ps | 62.4 ps (193 of 3,184) | route-3 |
 | clock pin slew at TT, sign-off | 60 ps | 68.4 ps (63 of 21,281 pins) | route-3 |
 | signal slew, sign-off | 320 ps | 457 ps at SS (396 pins) | route-3 |
-| idle standard-cell power over workload | at most 15% | 10.38% (TT, routed SPEF; macro power, an estimate from the abstract SRAM views, left out) | route-2, `make idle-power` |
+| idle standard-cell power over workload | at most 15% | 10.37% (TT, routed SPEF; macro power, an estimate from the abstract SRAM views, left out) | route-3, `make idle-power` |
 | static IR drop, sign-off | at most 3% per rail | 7.51% VDD, 7.33% VSS (estimate: macro power from the specification) | route-3 |
 | SLVT share of instances | at most 35% | 9.7% (7,667 of 78,996) | route-3, `make check-layout` |
 | outline and utilization | 2.5:1, 54% at the start | die 378.0 x 151.2 um, core 373.68 x 146.88 um (54,886 um2), 54.7% placed, 59.4% routed | route-2 and route-3, `make check-floorplan`, `make check-layout` |
