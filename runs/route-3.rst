@@ -108,3 +108,12 @@ was stopped in placement: global placement could not reach its congestion target
 and the repair after it had buffered 3,091 nets (6,765 buffers, +5.5% area) and had not ended after 25 minutes,
 where route-2 buffered 14 nets. The grid went back to that of commit 1e4baa7; a denser grid needs the routing
 capacity over the macros and on M7 weighed first.
+
+Shorter repeater steps, stopped
+-------------------------------
+
+The same steps with repeaters on every clock net over 40 um, one every 40 um, and with ``scan_mode`` freed for
+the repair at global routing, put 155 repeaters on 46 nets. The leaves' window at SS rose to 457 to 505 ps and
+balancing took 4,230 delay buffers. Hold after the repair that follows the tree came out at -29.0 ps (-0.23 ns in
+all) against -57.7 ps, but on global-route parasitics the worst slacks were -46.2 ps setup and -75.2 ps hold,
+against -34.0 and -54.9 in this run. The run was stopped at global routing and the scripts kept as in this run.
