@@ -74,5 +74,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 # repaired on global-route parasitics by the hook after it
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
+# hold repair on global-route parasitics, in the hook after the slew repair (run route-4)
+export GRT_HOLD_REPAIR ?= 1
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layer_rc.tcl

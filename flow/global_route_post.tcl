@@ -17,3 +17,19 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# hold repair on global-route parasitics (GRT_HOLD_REPAIR, on in the flow settings): the
+# repair after the tree leaves misses of up to 55 ps here, which hold buffers at this stage
+# mend in about 25 minutes without the setup repair of the stock flow (run route-4)
+if {[info exists ::env(GRT_HOLD_REPAIR)] && $::env(GRT_HOLD_REPAIR)} {
+  puts "global route: hold repair on global-route parasitics"
+  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
+  global_route -start_incremental
+  repair_timing -hold -setup_margin 0 -hold_margin 10 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
