@@ -99,3 +99,13 @@ with macros, in um2.
      - 0 (router); 0 (deck)
      - 14,453 (cells only, sign-off)
      - route-3
+   * - route-4
+     - 85e7554 (hook after global routing)
+     - global routing with hold repair on the tree of route-3
+     - -34 (global route)
+     - --
+     - +7 (global route)
+     - 0
+     - not yet
+     - --
+     - route-4

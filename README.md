@@ -55,6 +55,9 @@ run and `make clock-report` failed; `check-layout`, `check-floorplan`, `scan-shi
 about 25. Run route-3 is the flow of the current scripts from the clock tree on (repeaters on long clock wires,
 scan enable repair at global routing), run on the placed database of route-2: the stages up to placement are
 the same as at 1e4baa7. A denser supply grid was tried and taken back (run record route-3).
+Since then the flow also repairs hold on global-route parasitics (commit 85e7554). On the tree database of
+route-3 that repair took the worst hold estimate at global routing from -54.9 to +7.0 ps with 1,037 buffers in
+25 minutes, setup unchanged at -34.0 ps (run route-4); the sign-off figures above are from route-3, without it.
 
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
 spread (`make clock-report`), free M7 tracks, top layer, SLVT share, outline and utilization
