@@ -75,7 +75,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icaru
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after a check of the tools |
-| `make ci` | sign-off's lock, design, bench, coverage, mutant and goal checks; the flow through global placement with the floorplan, macro and supply checks; `signoff --early` on that database; the scan shift and four-state checks; and the floorplan, placement and four-state checks on their bad inputs, which must fail. It took 27 minutes on 8 threads at commit 1e4baa7, and 35 at a5b5ecc with flow runs beside it |
+| `make ci` | sign-off's lock, design, bench, coverage, mutant and goal checks; the flow through global placement with the floorplan, macro and supply checks; `signoff --early` on that database; the scan shift and four-state checks; and the floorplan, placement and four-state checks on their bad inputs, which must fail. It took 27 minutes on 8 threads at commit 1e4baa7, and 35 at a5b5ecc and at 85e7554 with flow runs beside it |
 | `make bench-sizes` | the bench at 24 and 48 contexts |
 | `make idle-power` | the idle power ratio on a gate-level netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, each restarting from the stage whose inputs changed |
