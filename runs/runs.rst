@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. ``runs/signoff.csv`` is generated: the sign-off command
-writes it with ``--record`` (last from run route-3), and it is not edited by hand. Setup figures are at SS with 5% derates and the
+writes it with ``--record`` (last from run route-4), and it is not edited by hand. Setup figures are at SS with 5% derates and the
 uncertainty in, hold at FF. Placed figures use ideal clocks and estimated wires. Area is the standard-cell area
 with macros, in um2.
 
@@ -101,11 +101,11 @@ with macros, in um2.
      - route-3
    * - route-4
      - 85e7554 (hook after global routing)
-     - global routing with hold repair on the tree of route-3
-     - -34 (global route)
-     - --
-     - +7 (global route)
+     - global routing with hold repair on the tree of route-3, GDS, full sign-off, own checks
+     - -29
+     - -141
+     - -8
      - 0
-     - not yet
-     - --
+     - 0 (router); 0 (deck)
+     - 14,711 (cells only, sign-off)
      - route-4

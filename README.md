@@ -7,46 +7,46 @@ of per-rank slots. On receive it splits arriving messages back into per-rank lin
 AXI4-Lite register file on the divided clock, full scan and a planned clock trunk with four regional gates. It is
 implemented flat as one level, `alnus_agg`.
 
-![Routed layout, run route-3](runs/route-3.png)
+![Routed layout, run route-4](runs/route-4.png)
 
-Routed layout of run route-3: macros grey, flops colored by the regional gate that clocks them (orange transmit
+Routed layout of run route-4: macros grey, flops colored by the regional gate that clocks them (orange transmit
 control, green bank group 0, teal bank group 1, purple receive, red ungated, blue `clk_ctl`).
 
 ## Targets and results
 
 The design is not signed off. It is routed to GDS with no router or deck violation, and the latest full
-sign-off run in both modes (route-3) ends SIGNOFF OPEN: setup at SS, hold, slew, clock port skew and clock pin
+sign-off run in both modes (route-4) ends SIGNOFF OPEN: setup at SS, hold, slew, clock port skew and clock pin
 slew, IR drop and the RTL comparison miss, and each miss stands in `signoff/pending` with its figure and run.
 The clock report misses insertion and skew. The RTL is frozen at commit 7b46680 (specification,
 section "RTL freeze"); from there on an RTL change needs a reason from a report, a review finding or a failing
 test. Each figure names the run that made it (records in `runs/`); bench figures are from the sign-off run of
-route-3.
+route-4.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, both modes, sign-off | no violation | -36.8 ps in `func` (15 endpoints, into a staging macro's write data) | route-3 |
-| hold at SS, TT and FF, both modes, sign-off | no violation | -36.4, -52.3 and -66.2 ps in `func` (1,403 endpoints at FF); -103.0 ps at FF in `scan_shift` | route-3 |
+| setup at SS, both modes, sign-off | no violation | -28.8 ps in `func` (16 endpoints, into a staging macro's write data) | route-4 |
+| hold at SS, TT and FF, both modes, sign-off | no violation | `func`: met at SS and TT, -7.5 ps at FF (24 endpoints); `scan_shift`: -82.8 ps at FF (167 endpoints) | route-4 |
 | transmit throughput, sustained workload | at least 85 lines per 100 cycles | 93.8 (92.7 at 24 contexts, 97.0 at 48) | bench `test=workload`, `make bench-sizes` |
 | receive throughput, sustained workload | at least 85 lines per 100 cycles | 100.0 | bench `test=workload` |
 | header latency at an idle `msg_out` | at most 9 cycles | 7 | bench `test=latency` |
 | even nodes only, one node only | at least 85 lines per 100 cycles | 100.0, 100.0 | bench `test=order` |
-| insertion delay to every `clk_core` sink, at SS | 350 ps | 494.0 ps | route-3, `make clock-report` |
-| insertion through the divider, at SS | 420 ps | 421.6 ps | route-3, `make clock-report` |
-| skew across `clk_core` with macro clock pins | 80 ps | 132.8 ps at SS | route-3, `make clock-report` |
-| spread of the trunk at the four regional gates | 20 ps | 10.5 ps at SS, 8.8 at FF | route-3, `make clock-report` |
-| port registers from the mean arrival, sign-off | 47 ps | 62.4 ps (193 of 3,184) | route-3 |
-| clock pin slew at TT, sign-off | 60 ps | 68.4 ps (63 of 21,281 pins) | route-3 |
-| signal slew, sign-off | 320 ps | 457 ps at SS (396 pins) | route-3 |
+| insertion delay to every `clk_core` sink, at SS | 350 ps | 499.6 ps | route-4, `make clock-report` |
+| insertion through the divider, at SS | 420 ps | 423.7 ps | route-4, `make clock-report` |
+| skew across `clk_core` with macro clock pins | 80 ps | 137.0 ps at SS | route-4, `make clock-report` |
+| spread of the trunk at the four regional gates | 20 ps | 12.7 ps at SS, 10.7 at FF | route-4, `make clock-report` |
+| port registers from the mean arrival, sign-off | 47 ps | 66.3 ps (191 of 3,184) | route-4 |
+| clock pin slew at TT, sign-off | 60 ps | 68.5 ps (67 of 21,281 pins) | route-4 |
+| signal slew, sign-off | 320 ps | 461 ps at SS (422 pins) | route-4 |
 | idle standard-cell power over workload | at most 15% | 10.37% (TT, routed SPEF; macro power, an estimate from the abstract SRAM views, left out) | route-3, `make idle-power` |
-| static IR drop, sign-off | at most 3% per rail | 7.51% VDD, 7.33% VSS (estimate: macro power from the specification) | route-3 |
-| SLVT share of instances | at most 35% | 9.7% (7,667 of 78,996) | route-3, `make check-layout` |
-| outline and utilization | 2.5:1, 54% at the start | die 378.0 x 151.2 um, core 373.68 x 146.88 um (54,886 um2), 54.7% placed, 59.4% routed | route-2 and route-3, `make check-floorplan`, `make check-layout` |
-| every third M7 track free, no signal above M7 | reserved across the block | 1,969 of 5,906 tracks free; none above M7 | route-3, `make check-layout` |
-| routing and decks, sign-off | no violation | 0 router violations, 0 deck markers, LVS by tracing passes | route-3 |
-| size | about 50,000 placed instances, 24 to 48 contexts | 53,708 logic cells in the synthesized netlist, 78,996 placed cells after the tree and repair (sign-off's counts), at 32 contexts | route-3 |
+| static IR drop, sign-off | at most 3% per rail | 7.51% VDD, 7.34% VSS (estimate: macro power from the specification) | route-4 |
+| SLVT share of instances | at most 35% | 9.4% (7,667 of 81,526) | route-4, `make check-layout` |
+| outline and utilization | 2.5:1, 54% at the start | die 378.0 x 151.2 um, core 373.68 x 146.88 um (54,886 um2), 54.7% placed, 59.8% routed | route-2 and route-4, `make check-floorplan`, `make check-layout` |
+| every third M7 track free, no signal above M7 | reserved across the block | 1,969 of 5,906 tracks free; none above M7 | route-4, `make check-layout` |
+| routing and decks, sign-off | no violation | 0 router violations, 0 deck markers, LVS by tracing passes | route-4 |
+| size | about 50,000 placed instances, 24 to 48 contexts | 53,708 logic cells in the synthesized netlist, 81,526 placed cells after the tree and repair (sign-off's counts), at 32 contexts | route-4 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.5% and 99.5% | sign-off `coverage`, in CI |
-| scan shift through every chain | every chain | 16 chains of 1,328 or 1,329 flops, no wrong bit, on the routed netlist | route-2 and route-3, `make scan-shift` |
+| scan shift through every chain | every chain | 16 chains of 1,328 or 1,329 flops, no wrong bit, on the routed netlist | route-2, route-3 and route-4, `make scan-shift` |
 | no unknown control output after reset | four-state run | none | `make four-state` |
 
 `make signoff` last ran on commit 1e4baa7, from a clean clone, as run route-2: it failed, because the sign-off
@@ -55,9 +55,10 @@ run and `make clock-report` failed; `check-layout`, `check-floorplan`, `scan-shi
 about 25. Run route-3 is the flow of the current scripts from the clock tree on (repeaters on long clock wires,
 scan enable repair at global routing), run on the placed database of route-2: the stages up to placement are
 the same as at 1e4baa7. A denser supply grid was tried and taken back (run record route-3).
-Since then the flow also repairs hold on global-route parasitics (commit 85e7554). On the tree database of
-route-3 that repair took the worst hold estimate at global routing from -54.9 to +7.0 ps with 1,037 buffers in
-25 minutes, setup unchanged at -34.0 ps (run route-4); the sign-off figures above are from route-3, without it.
+Run route-4 adds the hold repair on global-route parasitics (commit 85e7554) on the tree database of route-3:
+1,037 hold buffers in 25 minutes took the hold estimate at global routing from -54.9 to +7.0 ps. Runs route-3
+and route-4 use the current scripts, but each restarted from the database of the run before it, so no single
+`make signoff` has produced them yet.
 
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
 spread (`make clock-report`), free M7 tracks, top layer, SLVT share, outline and utilization
