@@ -84,3 +84,9 @@ min = 85.0
 [[goal]]
 figure = "bench_max_header_latency_cycles"
 max = 9
+
+# the outline: 2.5:1 with long edges north and south, sized for 54% starting utilization
+# (die 378.0 x 151.2 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 57154.0
