@@ -29,9 +29,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
-# the kit's adder map and the early ABC pass give slow logic at this clock
-export SYNTH_ARGS = -noabc
-export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS = 4

@@ -33,9 +33,18 @@ module alnus_bank_group #(
   logic [QUEUE_LINES-1:0][511:0] entry_data;
   logic [QUEUE_LINES-1:0] queue_tail;
   logic [QUEUE_LINES-1:0] queue_head;
+  logic [QUEUE_LINES-1:0] queue_next;
+  logic [7:0] next_address;
+  logic next_generation;
+  logic [511:0] next_data;
+
+  // head copies
+  logic head_load;
+  logic head_from_push;
   logic [7:0] head_address;
   logic head_generation;
-  logic [511:0] head_data;
+  logic [3:0][7:0] slice_address;
+  logic [3:0][127:0] slice_data;
 
   // flush read
   logic flush_active;
@@ -51,19 +60,21 @@ module alnus_bank_group #(
 
   // macros
   logic macro_enable;
-  logic [7:0] macro_address;
+  logic [3:0][7:0] macro_address;
   logic [511:0] read_data;
 
-  // queue head and pending lines of the flushing half
+  // entry after the queue head and pending lines of the flushing half
+  assign queue_next = {queue_head[QUEUE_LINES-2:0], queue_head[QUEUE_LINES-1]};
+
   always_comb begin
-    head_address = 8'd0;
-    head_generation = 1'b0;
-    head_data = 512'd0;
+    next_address = 8'd0;
+    next_generation = 1'b0;
+    next_data = 512'd0;
     line_pending = 1'b0;
     for (int entry = 0; entry < QUEUE_LINES; entry++) begin
-      head_address |= entry_address[entry] & {8{queue_head[entry]}};
-      head_generation |= entry_generation[entry] & queue_head[entry];
-      head_data |= entry_data[entry] & {512{queue_head[entry]}};
+      next_address |= entry_address[entry] & {8{queue_next[entry]}};
+      next_generation |= entry_generation[entry] & queue_next[entry];
+      next_data |= entry_data[entry] & {512{queue_next[entry]}};
       line_pending |= entry_valid[entry] & (entry_address[entry] == flush_address) & (entry_generation[entry] == flush_generation);
     end
   end
@@ -74,7 +85,10 @@ module alnus_bank_group #(
   assign head_blocked = flush_active & (head_generation != flush_generation) & (head_address >= flush_address) & (head_address <= flush_end);
   assign write_grant = queue_level[0] & ~head_blocked & ~read_issue;
   assign macro_enable = read_issue | write_grant;
-  assign macro_address = read_issue ? flush_address : head_address;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice_address
+    assign macro_address[slice] = read_issue ? flush_address : slice_address[slice];
+  end
 
   // write queue state
   always_ff @(posedge clk) begin
@@ -111,6 +125,30 @@ module alnus_bank_group #(
     end
   end
 
+  // head copies
+  // the queue head's address and line are held in registers, loaded as the head moves on or
+  // as a line enters an empty queue, so that the macro pins are driven from flops and not
+  // through the head select; each macro has its own address and data copy in its channel,
+  // and synthesis must keep the four address copies apart
+  assign head_from_push = push & (~queue_level[0] | (|(queue_tail & queue_next)));
+  assign head_load = write_grant | (push & ~queue_level[0]);
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_address <= head_from_push ? push_address : next_address;
+      head_generation <= head_from_push ? push_generation : next_generation;
+    end
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_head_copy
+    always_ff @(posedge clk) begin
+      if (head_load) begin
+        slice_address[slice] <= head_from_push ? push_address : next_address;
+        slice_data[slice] <= head_from_push ? push_data[128*slice +: 128] : next_data[128*slice +: 128];
+      end
+    end
+  end
+
   // flush read state
   assign select_base = {2'b00, select_node} * LINE_STRIDE;
 
@@ -143,8 +181,8 @@ module alnus_bank_group #(
     .clk(clk),
     .ce(macro_enable),
     .we(write_grant),
-    .addr(macro_address),
-    .wdata(head_data[127:0]),
+    .addr(macro_address[0]),
+    .wdata(slice_data[0]),
     .rdata(read_data[127:0])
   );
 
@@ -152,8 +190,8 @@ module alnus_bank_group #(
     .clk(clk),
     .ce(macro_enable),
     .we(write_grant),
-    .addr(macro_address),
-    .wdata(head_data[255:128]),
+    .addr(macro_address[1]),
+    .wdata(slice_data[1]),
     .rdata(read_data[255:128])
   );
 
@@ -161,8 +199,8 @@ module alnus_bank_group #(
     .clk(clk),
     .ce(macro_enable),
     .we(write_grant),
-    .addr(macro_address),
-    .wdata(head_data[383:256]),
+    .addr(macro_address[2]),
+    .wdata(slice_data[2]),
     .rdata(read_data[383:256])
   );
 
@@ -170,8 +208,8 @@ module alnus_bank_group #(
     .clk(clk),
     .ce(macro_enable),
     .we(write_grant),
-    .addr(macro_address),
-    .wdata(head_data[511:384]),
+    .addr(macro_address[3]),
+    .wdata(slice_data[3]),
     .rdata(read_data[511:384])
   );
 
