@@ -40,33 +40,84 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
+# stage stamps
+# a stamp holds a hash of its stage's settings and input files and of the stamp and result
+# of the stage before it, and is rewritten only when that hash changes; its .done copy is
+# made when the stage ends without error. The stamp is dated 1970 when it equals that copy
+# and the stage before it is done, and dated now otherwise, so a stage runs when its hash is
+# new, its last run failed or the stage before it runs, and never for file dates alone.
+# Stamps are updated in a dry run (make -n) as well, and the thread count is not hashed
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_STAMPS)/%: FORCE
+	+@mkdir -p $(@D)
+	+@sums=$$(sha1sum $(wildcard $(filter-out FORCE,$^))) || exit 1; \
+	hash=$$({ echo '$(strip $(STAGE_SETTINGS))'; echo "$$sums" | cut -c1-40; } | sha1sum | cut -c1-40); \
+	echo $$hash | cmp -s - $@ || echo $$hash > $@
+	+@if cmp -s $@ $@.done $(foreach stamp,$(filter $(FLOW_STAMPS)/%,$^),&& [ $$(stat -c %Y $(stamp)) -eq 0 ]) \
+	  $(foreach result,$(filter $(RESULTS)/%,$^),&& [ -e $(result) ]); then touch -d @0 $@; else touch $@; fi
+
+$(FLOW_STAMPS)/synth: private STAGE_SETTINGS = $(FLOW_HOME) $(RTL_FILES) $(SYNTH_DONT_USE)
+$(FLOW_STAMPS)/synth: $(SYNTH_INPUTS)
+$(FLOW_STAMPS)/floorplan: private STAGE_SETTINGS = $(DONT_USE) $(FLOORPLAN_CORE_AREA)
+$(FLOW_STAMPS)/floorplan: $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/synth $(RESULTS)/1_synth.odb
+$(FLOW_STAMPS)/global-place: $(GLOBAL_PLACE_INPUTS) $(FLOW_STAMPS)/floorplan $(RESULTS)/2_floorplan.odb
+$(FLOW_STAMPS)/place: $(PLACE_INPUTS) $(FLOW_STAMPS)/global-place $(RESULTS)/3_3_place_gp.odb
+$(FLOW_STAMPS)/cts: $(CTS_INPUTS) $(FLOW_STAMPS)/place $(RESULTS)/3_place.odb
+$(FLOW_STAMPS)/global-route: private STAGE_SETTINGS = $(GRT_HOLD_REPAIR)
+$(FLOW_STAMPS)/global-route: $(ROUTE_INPUTS) $(FLOW_STAMPS)/cts $(RESULTS)/4_cts.odb
+$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/global-route $(RESULTS)/5_1_grt.odb
+$(FLOW_STAMPS)/final: $(FINAL_INPUTS) $(FLOW_STAMPS)/route $(RESULTS)/5_route.odb
+$(FLOW_STAMPS)/gds: $(FLOW_STAMPS)/final $(RESULTS)/6_final.odb
+
+$(RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
+	rm -f $<.done
 	$(ORFS_SYNTH) clean_synth
 	$(ORFS_SYNTH) synth
+	cp $< $<.done
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+$(RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan
+	rm -f $<.done
 	$(ORFS) do-floorplan
+	cp $< $<.done
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(GLOBAL_PLACE_INPUTS)
+$(RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global-place
+	rm -f $<.done
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $<.done
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(PLACE_INPUTS)
+$(RESULTS)/3_place.odb: $(FLOW_STAMPS)/place
+	rm -f $<.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $<.done
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
+$(RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts
+	rm -f $<.done
 	$(ORFS) do-cts
+	cp $< $<.done
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_INPUTS)
+$(RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/global-route
+	rm -f $<.done
 	$(ORFS) do-5_1_grt
+	cp $< $<.done
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(FLOW_STAMPS)/route
+	rm -f $<.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $<.done
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_INPUTS)
+$(RESULTS)/6_final.odb: $(FLOW_STAMPS)/final
+	rm -f $<.done
 	$(ORFS) do-finish
+	cp $< $<.done
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.gds: $(FLOW_STAMPS)/gds
+	rm -f $<.done
 	$(ORFS) do-gds
+	cp $< $<.done
 
 # one ORFS step on the databases as they stand, without the stage dependencies above
 # (make step-finish STEP_NAMES="finish gds")

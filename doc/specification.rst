@@ -389,3 +389,129 @@ The RTL, the macro models and ``design.json`` are frozen at commit 7b46680. The 
 via rule and a naming fault in the flow. Sign-off's coverage check reaches 99.5% of lines and branches and runs
 in CI. From here on an RTL change needs a reason from a report, a review finding or a failing test, and its
 commit names that reason.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``alnus_bank_group`` registers the queue head's line and address, one 128-bit data copy and one 8-bit
+       address copy per macro, loaded a cycle ahead as the head moves on or a line enters an empty queue; the
+       macro write stays in the same cycle
+     - setup miss of run route-4 at SS (-28.8 ps, 16 endpoints): the one-hot queue head drove up to 32 loads
+       through the head select and then about 100 um of wire into the macros' write data
+   * - synthesis keeps don't-care values in every optimization, extracts no FSM and maps register arrays
+       without widening them (flow script, no RTL change)
+     - sign-off's RTL comparison of route-4 failed: ``opt_dff`` made the unreset constant bits of
+       ``flush_end`` constants and equal registers were merged, and the receive splitter's slot lengths were
+       regrouped into wider words under other names
+
+The testbench passed unchanged after the first change, with the same throughput and latency figures.
+
+Risk items
+----------
+
+Four parts of the design carry most of the risk: the one-cycle close loop of a context, the header latency at
+an idle ``msg_out``, the regional gate enables against the early clock at the gates, and the sharing of the
+thinned M7 between the trunk and the bank buses. The figures that hold them are below.
+
+``make risk-paths`` times the close loop and the gate enables on a routed database (``RISK_ODB``) with the
+parasitics that sign-off extracted for it (``RISK_SPEF_DIR``), in mode ``func``, one corner a session. The close
+loop starts at the classifier's one-hot register ``line_select``. Its fill update ends at the enables of the
+fine-grained gates over each context's fill counts, since the counts' D inputs do not depend on the select, and
+its close decision ends at the half state flops ``closed`` and ``filling``. Each gate enable runs from its
+register in ``alnus_gate_control`` to the gate's ``ENA`` pin. The target fails when a path is missing, when the
+close loop does not reach every context, or when a gate enable starts anywhere but at its register. It reports
+each slack as met or violated and leaves the verdict on slack to sign-off. ``make risk-paths-bad`` takes the
+select from ``line_node``, from which no path leads to a context, and must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - evidence
+     - result
+     - limit
+     - run
+   * - close decision and fill update in one cycle, node select included
+     - setup at SS from ``line_select`` to the fill count gate enables (126 endpoints, all 32 contexts)
+     - 414.3 ps slack
+     - no violation
+     - route-4, ``make risk-paths``
+   * -
+     - setup at SS from ``line_select`` to ``closed`` and ``filling`` (128 endpoints, all 32 contexts)
+     - 274.2 ps slack, the worst of the loop (``line_select[20]`` to ``filling[1]`` of context 20)
+     - no violation
+     - route-4, ``make risk-paths``
+   * - back-to-back fragments to one node see the new count
+     - bench ``order``: the eight ranks in turn send full halves to node 7 with no gap, and two one-line
+       ``phase_last`` fragments go to each node with no gap and one cycle apart, every message checked
+       against the reference model
+     - ``tx_one_node_pct`` 100.0, bench passed
+     - at least 85
+     - sign-off run of route-4
+   * - header line at most 9 cycles after the last line of a closing fragment, ``msg_out`` idle
+     - bench ``latency``: closing fragments at an idle ``msg_out``, also after a write queue backlog
+     - ``header_latency_cycles`` 7
+     - 9 cycles
+     - sign-off run of route-4
+   * -
+     - transmit staging cycle model, load c, 24, 32 and 48 contexts
+     - 7 cycles with ``msg_out`` idle, 10 when the message ahead still holds ``msg_out``
+     - 9 cycles, idle port only
+     - ``python3 model/cycle/staging_model.py --seed 1`` at commit 2e340a1
+   * - regional gate enables meet the early clock at the gates
+     - setup at SS, hold at SS and FF, four gates (table below)
+     - 338.9 ps worst setup slack, 202.8 ps worst hold slack
+     - no violation
+     - route-4, ``make risk-paths``
+   * - trunk and 512-bit bank buses on the thinned M7
+     - reserved M7 tracks and routing on the final layout
+     - 1,969 of 5,906 M7 tracks free, 0 router violations
+     - every third track free
+     - route-4, ``make check-layout`` and sign-off
+
+The gate enable registers sit on the ungated branch, whose clock arrives late, while the gates take the early
+trunk clock. At SS the launch clock reaches the enable registers 457 to 484 ps after the edge at the port, and the
+capture clock reaches the gates 117 to 128 ps after it, so 340 to 360 ps of the cycle are gone before the
+enable leaves its register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable register
+     - setup at SS
+     - hold at SS
+     - hold at FF
+     - clock at register and gate, SS setup
+   * - ``u_cg_tx_control``
+     - ``enable_tx``
+     - 346.2 ps
+     - 427.8 ps
+     - 255.7 ps
+     - 483.5 ps, 123.0 ps
+   * - ``u_cg_bank0``
+     - ``enable_bank[0]``
+     - 441.1 ps
+     - 343.0 ps
+     - 212.3 ps
+     - 484.1 ps, 128.3 ps
+   * - ``u_cg_bank1``
+     - ``enable_bank[1]``
+     - 338.9 ps
+     - 435.7 ps
+     - 267.6 ps
+     - 481.2 ps, 121.6 ps
+   * - ``u_cg_rx``
+     - ``enable_rx``
+     - 470.2 ps
+     - 321.6 ps
+     - 202.8 ps
+     - 457.3 ps, 117.0 ps
+
+The timed paths hold no macro, so no figure here rests on the abstract SRAM views. The paths were timed in mode
+``func`` only, at SS and FF and not at TT, and no flow stage was rerun for them. The M7 figures are those of the
+layout check and sign-off of route-4 and were not measured again.
