@@ -193,15 +193,16 @@ check-layout-bad: $(LAYOUT_ODB)
 # four-state and idle-power are the verification targets)
 .PHONY: signoff clean-flow
 clean-flow:
-	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/stamps
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final
 	status=0; \
 	signoff run signoff/alnus_agg.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for check in clock-report check-layout check-floorplan scan-shift four-state idle-power; do \
-	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(RESULTS)/3_place.odb || { echo "signoff: $$check failed"; status=1; }; \
+	for check in clock-report check-layout check-floorplan scan-shift four-state idle-power handoff check-views risk-paths; do \
+	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(RESULTS)/3_place.odb \
+	    HANDOFF_PARASITICS=build/signoff/alnus_agg/parasitics || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

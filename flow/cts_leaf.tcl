@@ -93,7 +93,9 @@ foreach inst $fine_gates {
     dict set inputs $pin [[$inst findITerm $pin] getNet]
   }
   foreach group $groups index [lsearch -all $groups *] {
-    set master [expr {[llength $group] > 12 ? "ICGx3_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
+    # an ICGx3 with 27 registers took 52 ps and left 81 ps of slew at SS (run route-4)
+    set size [llength $group]
+    set master [expr {$size > 16 ? "ICGx5_ASAP7_75t_SL" : ($size > 8 ? "ICGx4_ASAP7_75t_SL" : "ICGx3_ASAP7_75t_SL")}]
     if {$index == 0} {
       swap_to $inst $master
       place_at $inst [free_spot {*}[group_centre $group]] 0
@@ -118,6 +120,42 @@ foreach inst $fine_gates {
   }
 }
 puts "clock trunk: [llength $fine_gates] fine gates, $copies copies added"
+
+# scan enables of the gate copies
+# every copy joins its gate's scan enable net, which then runs through the whole group; in
+# run route-4 such nets of 72 pins reached 465 ps of slew in sign-off's extraction while
+# the global-route estimate kept them under the limit, so each cluster of copies gets a
+# buffer of its own
+set enable_buffers 0
+foreach inst $fine_gates {
+  set enable_net [[$inst findITerm SE] getNet]
+  if {$enable_net eq "NULL"} {
+    continue
+  }
+  set enable_pins {}
+  foreach term [$enable_net getITerms] {
+    set load [$term getInst]
+    if {[$term isInputSignal] && ($load eq $inst || [string match "[$inst getName]_copy_*" [$load getName]])} {
+      lappend enable_pins $term
+    }
+  }
+  if {[llength $enable_pins] < 4} {
+    continue
+  }
+  foreach group [leaf_groups $enable_pins 8 [dbu 30]] {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_enable_buffer_$enable_buffers]
+    place_at $buffer [free_spot {*}[group_centre $group]] 0
+    set net [odb::dbNet_create $block scan_enable_copy_$enable_buffers]
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm Y] connect $net
+    foreach term $group {
+      $term disconnect
+      $term connect $net
+    }
+    incr enable_buffers
+  }
+}
+puts "clock trunk: $enable_buffers scan enable buffers for the gate copies"
 
 # registers and macros straight on a regional net, the ungated branch or clk_ctl get a
 # buffer per group, which stands in for the delay of a fine gate
@@ -157,8 +195,119 @@ foreach root $leaf_roots {
 }
 puts "clock trunk: $buffers leaf buffers on the regional nets, the ungated branch and clk_ctl"
 
-# the builder skips special nets, so the leaf nets stay as placed; post_cts.tcl clears the
-# flag again before routing
-foreach name $::clock_leaf_nets {
+# branch trees
+# below each regional gate and the ungated buffer the tree is built here rather than by the
+# builder, whose trees took five to eight levels and up to 300 ps below the gates in run
+# route-4: the leaf drivers are grouped into clusters of at most cluster_sinks within
+# cluster_span, each driven by a cluster buffer; the cluster buffers are grouped into
+# regions within region_span, each driven by a region buffer, and every region buffer is
+# fed from the branch root by a line of its own, a head buffer beside the root and a
+# repeater every feed_step
+set cluster_sinks 10
+set cluster_span [dbu 25]
+set region_sinks 16
+set region_span [dbu 100]
+set feed_step [dbu 70]
+set cluster_buffer BUFx12f_ASAP7_75t_SL
+set region_buffer BUFx16f_ASAP7_75t_SL
+set feed_buffer BUFx16f_ASAP7_75t_SL
+set ::clock_feed_nets {}
+set cluster_count 0
+set region_count 0
+set feed_count 0
+
+proc feed_points {from to step} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set leg_x [expr {abs($x1 - $x0)}]
+  set length [expr {$leg_x + abs($y1 - $y0)}]
+  set count [expr {$length / $step}]
+  set points [list $from]
+  for {set index 1} {$index <= $count} {incr index} {
+    set walked [expr {$index * $length / ($count + 1)}]
+    if {$walked <= $leg_x} {
+      lappend points [list [expr {$x0 + ($x1 > $x0 ? $walked : -$walked)}] $y0]
+    } else {
+      set rest [expr {$walked - $leg_x}]
+      lappend points [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+    }
+  }
+  return $points
+}
+
+foreach branch [concat $gate_names ungated ctl] {
+  if {$branch eq "ungated"} {
+    set root $tap_net(ungated)
+  } elseif {$branch eq "ctl"} {
+    set root [[$ctl_mux findITerm Y] getNet]
+  } else {
+    set root [[$gate($branch) findITerm GCLK] getNet]
+  }
+  set root_point [[[driver_of $root] getInst] getLocation]
+  set loads {}
+  foreach term [$root getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+
+  # clusters; a lone leaf driver takes the cluster buffer's place
+  set cluster_inputs {}
+  foreach group [leaf_groups $loads $cluster_sinks $cluster_span] {
+    if {[llength $group] == 1} {
+      [lindex $group 0] disconnect
+      lappend cluster_inputs [lindex $group 0]
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $cluster_buffer] clock_cluster_${branch}_$cluster_count]
+    place_at $buffer [free_spot {*}[group_centre $group]] 0
+    set net [new_net clock_cluster_${branch}_$cluster_count]
+    lappend ::clock_feed_nets [$net getName]
+    [$buffer findITerm Y] connect $net
+    foreach term $group {
+      $term disconnect
+      $term connect $net
+    }
+    lappend cluster_inputs [$buffer findITerm A]
+    incr cluster_count
+  }
+
+  # regions and their feed lines
+  foreach group [leaf_groups $cluster_inputs $region_sinks $region_span] {
+    if {[llength $group] == 1} {
+      set end [lindex $group 0]
+      set point [pin_point $end]
+    } else {
+      set buffer [odb::dbInst_create $block [$db findMaster $region_buffer] clock_region_${branch}_$region_count]
+      set point [free_spot {*}[group_centre $group]]
+      place_at $buffer $point 0
+      set net [new_net clock_region_${branch}_$region_count]
+      lappend ::clock_feed_nets [$net getName]
+      [$buffer findITerm Y] connect $net
+      foreach term $group {
+        $term connect $net
+      }
+      set end [$buffer findITerm A]
+    }
+    set previous $root
+    foreach feed_point [feed_points $root_point $point $feed_step] link [lsearch -all [feed_points $root_point $point $feed_step] *] {
+      set repeater [odb::dbInst_create $block [$db findMaster $feed_buffer] clock_feed_${branch}_${region_count}_$link]
+      place_at $repeater [free_spot {*}$feed_point] 0
+      [$repeater findITerm A] connect $previous
+      set previous [new_net clock_feed_${branch}_${region_count}_$link]
+      lappend ::clock_feed_nets [$previous getName]
+      [$repeater findITerm Y] connect $previous
+      incr feed_count
+    }
+    $end connect $previous
+    incr region_count
+  }
+  lappend ::clock_feed_nets [$root getName]
+}
+puts "clock trunk: $cluster_count cluster buffers, $region_count region buffers, $feed_count feed buffers"
+
+# the builder skips special nets, so the leaf nets and feed lines stay as placed;
+# post_cts.tcl clears the flag again before routing
+foreach name [concat $::clock_leaf_nets $::clock_feed_nets] {
   [$block findNet $name] setSpecial
 }

@@ -253,6 +253,29 @@ if {$next_state ne ""} {
   place_at [$next_state getInst] [free_spot [expr {[lindex $hub 0] + [dbu 2.0]}] [expr {[lindex $hub 1] + [dbu 3.0]}]] 0
 }
 
+set ::ctl_mux_point [$ctl_mux getLocation]
+puts [format "clock trunk: clk_ctl multiplexer at %.2f %.2f um" {*}[lmap value $::ctl_mux_point { um $value }]]
+
+# shift clock of the clk_ctl multiplexer
+# in shift the multiplexer bypasses the divider, whose register, inverter and naming buffer
+# delay clk_ctl by about 100 ps at SS; without the same delay on the shift input the
+# clk_ctl registers shift that much earlier than in func, and the paths from them to
+# clk_core registers missed hold by 83 ps at FF (run route-4)
+set shift_cells {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set previous $hub_net
+foreach master_name $shift_cells index [lsearch -all $shift_cells *] {
+  set cell [new_cell $master_name clock_shift_delay_$index \
+    [free_spot [expr {[lindex $hub 0] - [dbu 3.0]}] [expr {[lindex $hub 1] + [dbu [expr {1.5 + 1.5 * $index}]]}]]]
+  [$cell findITerm A] connect $previous
+  set previous [new_net clock_shift_delay_$index]
+  [$cell findITerm Y] connect $previous
+}
+set shift_net $previous
+$shift_net setSpecial
+for {set index 0} {$index < [llength $shift_cells] - 1} {incr index} {
+  [$block findNet clock_shift_delay_$index] setSpecial
+}
+
 # balanced arms
 # every arm is a driver at the hub and a repeater that splits the arm's length in two;
 # the shorter arms detour through a repeater placed off the straight line, so that every
@@ -290,7 +313,7 @@ foreach name $gate_names index {0 1 2 3} {
 
 # the ungated branch starts at the hub; its tree spans the die, which makes up for the arm
 # and the gate that its sinks skip
-set ungated_buffer [new_cell $trunk_buffer clock_ungated_buffer [free_spot $hub_x [expr {$hub_y + [dbu 7.5]}]]]
+set ungated_buffer [new_cell $hub_buffer clock_ungated_buffer [free_spot $hub_x [expr {$hub_y + [dbu 7.5]}]]]
 set tap_net(ungated) [new_net clock_tap_ungated]
 [$ungated_buffer findITerm A] connect $hub_net
 [$ungated_buffer findITerm Y] connect $tap_net(ungated)
@@ -308,8 +331,10 @@ foreach term $root_loads {
   }
   if {$found ne ""} {
     $term connect $tap_net($found)
-  } elseif {$inst eq $divider_flop || $inst eq $ctl_mux} {
+  } elseif {$inst eq $divider_flop} {
     $term connect $hub_net
+  } elseif {$inst eq $ctl_mux} {
+    $term connect $shift_net
   } else {
     $term connect $tap_net(ungated)
     incr ungated_count

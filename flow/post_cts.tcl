@@ -10,10 +10,14 @@ source $::env(FLOW_SCRIPTS)/restore_scan_enable.tcl
 source $::env(FLOW_SCRIPTS)/trunk_restore.tcl
 
 # leaf nets back to ordinary clock nets for routing
-foreach name $::clock_leaf_nets {
+foreach name [concat $::clock_leaf_nets $::clock_feed_nets] {
   [$block findNet $name] clearSpecial
 }
 
+# the builder leaves every clock ideal when it builds no net itself, and the skew balance
+# below reads propagated arrivals, so the constraints are read with the tree marked built
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 # repeaters on long clock wires below the trunk

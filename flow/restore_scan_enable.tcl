@@ -1,1 +1,2 @@
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]

@@ -80,15 +80,30 @@ foreach name {tx_control bank0 bank1 rx} {
 
 # the divider and the shift clock of the clk_ctl multiplexer go back onto the hub, ahead
 # of the balanced sinks
-foreach {pattern pin} {u_clock_divider.* CLK u_clock_mux_ctl.u_mux B1} {
+foreach {pattern pin} {u_clock_divider.* CLK clock_shift_delay_0 A} {
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]] && [[$inst getMaster] getName] ne "" && [$inst findITerm $pin] ne "NULL"
-        && [regexp {^(DFF|AO22)} [[$inst getMaster] getName]]} {
+        && [regexp {^(DFF|BUF)} [[$inst getMaster] getName]]} {
       set term [$inst findITerm $pin]
       $term disconnect
       $term connect $hub_net
     }
   }
+}
+
+foreach net [$block getNets] {
+  if {[string match clock_shift_delay_* [$net getName]]} {
+    $net clearSpecial
+  }
+}
+
+# the clk_ctl multiplexer was found back beside the register file after the tree step of
+# run route-4, 200 um from the divider; it is put back beside the hub
+set ctl_mux [$block findInst u_clock_mux_ctl.u_mux]
+if {[$ctl_mux getLocation] ne $::ctl_mux_point} {
+  puts "trunk restore: clk_ctl multiplexer moved to [$ctl_mux getLocation], placed back at $::ctl_mux_point"
+  $ctl_mux setLocation {*}$::ctl_mux_point
+  $ctl_mux setPlacementStatus PLACED
 }
 
 # delay buffers left without loads
