@@ -7,9 +7,10 @@ CI_PLACED = $(RESULTS)/3_3_place_gp.odb
 ci: ci-signoff ci-flow ci-early ci-verify ci-checks-fail
 	@echo "CI PASS"
 
-# bench, coverage and mutants on the RTL
+# bench, coverage and mutants on the RTL; the goals wait for the full run, since the
+# outline goal needs a layout
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # scan shift through the chains stitched at global placement, and the four-state reset check
 ci-verify: ci-flow
