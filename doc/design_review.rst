@@ -99,7 +99,7 @@ which nothing was run. Bench runs are named by their ``+test`` argument.
      - A facing pair of 64x256 macros puts 1,024 bits into one channel, and two stacked pairs are 93.6 um tall.
      - minor
      - Receive channel sized for 1,024 bits; edge bands checked in the floorplan.
-     - global route overflow map, not yet run on the full RTL
+     - global routing of routes 1 to 4: no overflow (route-2 at 22.9% use of M2 to M7)
    * - R-01
      - ``rank_out`` does not say which node a line came from, so chunks of two senders with the same rank and
        offsets mix.
@@ -120,7 +120,8 @@ which nothing was run. Bench runs are named by their ``+test`` argument.
      - serious
      - ``ctl_phase`` is also constrained against ``clk_core``, 380 ps of outside delay at most, so its change is
        seen exactly one ``clk_core`` cycle after the launching edge.
-     - sign-off ``timing`` in ``func`` at SS and FF, not yet run on a routed layout; ``signoff --early`` accepts the constraint
+     - sign-off ``timing`` in ``func`` at SS and FF on the routed layout of route-4, where no ``ctl_phase`` path is
+       among the violating endpoints
    * - R-04
      - With halves fixed to groups by node parity, the even nodes in rotation put every message on one group,
        about 56% of the line rate.

@@ -272,8 +272,14 @@ Trunk
 
 The trunk runs from the ``clk_core`` pin through ``u_clock_mux_root`` to a hub near the centre of the core and on
 balanced arms to the four regional gates, with vertical runs on M5 and horizontal runs on M6 at legal widths with
-double spacing. It stays off M7, because every free M7 track has a reserved neighbour. Leaf trees below the gates
-are built by ``clock_tree_synthesis -clk_nets``. The divider is clocked from the hub, ahead of the balanced
+double spacing. It stays off M7, because every free M7 track has a reserved neighbour. Below each regional gate,
+the ungated buffer and the ``clk_ctl`` multiplexer the tree is built by the flow's own script in three levels.
+Every group of at most 28 registers within 20 um gets a leaf driver (a copy of its fine-grained gate, or a
+buffer), every ten leaf drivers within 25 um a cluster buffer, and the cluster buffers within 100 um a region
+buffer, which is fed from the gate by its own line of repeaters every 70 um. Delay buffers then raise the early
+leaves into a 48 ps window below the latest. The ``clk_ctl`` multiplexer stands beside the divider at the hub,
+and its shift input passes five buffers that stand in for the divider's delay, so that the ``clk_ctl``
+registers shift with the ``clk_core`` registers. The divider is clocked from the hub, ahead of the balanced
 sinks, because 420 ps through it cannot be met from a leaf, and its clock pin is left out of the skew figure for
 that reason.
 
@@ -369,6 +375,58 @@ Pins are on M5 on the north and south edges and on M4 on the west edge. Every th
 the block for the NIC's routes, and signals route on M1 to M7. The power grid has M1 and M2 rails, an M5 and M6
 mesh, and M8 and M9 straps that carry the block's power pins. Static IR drop is at most 3% per rail, with the
 macros at 4 mW (256x128) and 2 mW (64x256 and 64x64).
+
+Supply grid and static IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply grid has M1 and M2 rails on every row, an M5 and M6 mesh, M7 straps that carry the via stacks
+between M6 and M8, and M8 and M9 straps (1.6 um) that carry the block's supply pins. Each net has an M5 strap
+every 5.4 um and an M8 and M9 strap every 21.6 um. The M6 straps sit in pairs under the M8 straps, one centred
+under each M8 strap of its own net, so current passes from M8 to M6 through the via stack at the crossing. M7
+straps are at minimum width on tracks whose index is 1 modulo 3, one of each net every 84 tracks. Each 64x64
+register file of the header store has its own grid: M5 straps every 1.08 um onto its M4 supply bars, and M7
+straps every 24 tracks from the M8 straps down to M6.
+
+Static drop is at most 3% of 0.7 V (21 mV) per rail at TT, counted from the M9 pins, at the load that sign-off
+takes: standard cells at the sustained workload, and each macro at its Liberty power at the workload plus
+4 mW (256x128) or 2 mW (64x256, 64x64), which is 7.7 mW for a register file. The drop is shared out as below.
+The estimates are from ``make ir-estimate IR_LOAD=signoff IR_REBUILD=1`` on the placed database of run route-2,
+with standard cells at one power density, and rest on the abstract SRAM views. With the grid of route-4 the
+same estimate gave 52.7 mV, 27 mV of it on the M7 straps between M8 and M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - budget (mV)
+     - estimate, worst macro (mV)
+     - estimate, worst cell (mV)
+   * - M9 straps and V8
+     - 0.5
+     - 0.3
+     - 0.2
+   * - M8 straps and V7
+     - 7.0
+     - 6.1
+     - 3.1
+   * - M7 straps and V6
+     - 8.5
+     - 7.7
+     - 6.4
+   * - M6 mesh and V5
+     - 1.0
+     - 0.6
+     - 0.7
+   * - M5 to the macro's M4 bars, or down to the M1 and M2 rails
+     - 4.0
+     - 3.4
+     - 1.0
+   * - total
+     - 21.0
+     - 18.1 (VDD, ``u_header_store1``)
+     - 11.5
+
+The estimated worst drop on VSS is 10.7 mV, and the average drop is 4.0 mV on VDD and 3.5 mV on VSS.
 
 Timing budget
 -------------
