@@ -176,6 +176,14 @@ clock-report: $(CLOCK_ODB)
 clock-report-bad: $(CLOCK_ODB)
 	CLOCK_SKEW_LIMIT=5 CLOCK_MODE=func CLOCK_CORNER=slow $(CLOCK_REPORT)
 
+# arrival at each level of the tree, branch by branch, at SS and FF in func
+.PHONY: clock-table
+clock-table: $(CLOCK_ODB)
+	for corner in slow fast; do \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    CLOCK_TABLE=$(FLOW_WORK)/clock_table_$$corner.txt $(OPENROAD) scripts/clock_table.tcl || exit 1; \
+	done
+
 # routed layout: free M7 tracks, top layer, SLVT share, outline and utilization
 LAYOUT_ODB ?= $(RESULTS)/6_final.odb
 CHECK_LAYOUT = LAYOUT_ODB=$(LAYOUT_ODB) $(OPENROAD) scripts/check_layout.tcl
