@@ -68,6 +68,20 @@ spread (`make clock-report`), free M7 tracks, top layer, SLVT share, outline and
 four-state ones.
 No check of the sign-off command is open as a fault of the command itself.
 
+### Changes after route-4
+
+The figures above are those of route-4. Since then the flow and the RTL changed, and their full run from a
+clean checkout (route-5, commit 72f0c91) is in progress; until it ends, the figures below are estimates from
+trial runs on placed or tree databases, not sign-off results.
+
+| change | estimate | run |
+|---|---|---|
+| tree below the gates built by script (cluster and region buffers, repeated feed lines), shift clock of `clk_ctl` delayed like the divider | insertion 422.5 ps at SS, skew 75.2 ps, 411.7 ps through the divider, on the placement estimate (route-4's tree: 453 ps in the same estimate) | tree trial T4, `make clock-report`, record tree-1 |
+| staging write data from one register copy per macro (RTL change after freeze) | worst setup slack at the macros' write data 543 ps on the placed database, against 182 ps for route-4 | synthesis trial, own timing script |
+| synthesis keeps register names and don't-care values | `rtl` proves all 22,383 registers and 2,460 macro inputs | sign-off `rtl` on the trial build |
+| supply grid: M6 under M8, M7 on its tracks, grids over the register files | 18.1 mV VDD, 10.7 mV VSS against 21 (52.7 mV for the old grid) | `make ir-estimate` on route-2's placement |
+| scan enables of gate copies buffered, `scan_mode` repaired, slew repair at global route aimed at 80% of the limit | not yet measured | |
+
 ## Building and testing
 
 The project needs these installed tools: the `signoff` command (the project's sign-off), OpenROAD with
@@ -76,9 +90,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icaru
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after a check of the tools |
-| `make ci` | sign-off's lock, design, bench, coverage, mutant and goal checks; the flow through global placement with the floorplan, macro and supply checks; `signoff --early` on that database; the scan shift and four-state checks; and the floorplan, placement and four-state checks on their bad inputs, which must fail. It took 27 minutes on 8 threads at commit 1e4baa7, and 35 at a5b5ecc and at 85e7554 with flow runs beside it |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks (the goals, whose outline figure needs a layout, are judged by the full run); the flow through global placement with the floorplan, macro and supply checks; `signoff --early` on that database; the scan shift and four-state checks; and the floorplan, placement and four-state checks on their bad inputs, which must fail. It took 27 minutes on 8 threads at commit 1e4baa7, and 38 at 72f0c91 on 4 threads beside a full flow run |
 | `make bench-sizes` | the bench at 24 and 48 contexts |
 | `make idle-power` | the idle power ratio on a gate-level netlist |
+| `make handoff`, `make check-views` | the hand-off views from the routed database (GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC, scan chain table) and their read-back check; `check-views-bad` must fail |
+| `make risk-paths` | the close loop and the regional gate enables timed at SS and FF on a routed database; `risk-paths-bad` must fail |
+| `make clock-table` | arrival at each level of the clock tree, branch by branch |
+| `make ir-estimate` | a design-time static IR estimate on a placed database, with a breakdown by layer (not a sign-off figure) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, each restarting from the stage whose inputs changed |
 | `make signoff` | the whole flow from a clean checkout to GDS, then the full sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 
@@ -91,4 +109,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icaru
 - `doc/cycle_model.rst`: the transmit staging cycle model that set the write queue depth
 - `doc/design_review.rst`: the review of the plan and the test or run that covers each finding
 - `doc/verification.rst`: the bench, its runs, and the mutants that survive with their reasons
+- `doc/integration.rst`: what the NIC needs to place, clock, reset and time the macro
+- `doc/release_notes.rst`: what release 1.0 contains and what is open
 - `runs/`: the table of runs and a record of each run that decided something
