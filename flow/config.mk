@@ -38,6 +38,10 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_size.tcl
 export FLOORPLAN_ASPECT = 2.5
 export FLOORPLAN_UTILIZATION = 54
 export FLOORPLAN_MARGIN = 2.16
+# the outline is frozen at the RTL freeze (die 378.0 x 151.2 um, core 373.68 x 146.88 um); this
+# core area gives it back in whole rows and sites, where the area derived from the netlist
+# after the staging head copies gave 382.05 x 152.82 um (run route-5)
+export FLOORPLAN_CORE_AREA = 54880
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export SCAN_EXCLUDED = u_reset_sync* u_clock_divider.* u_reset_control.ctl_reset*
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
