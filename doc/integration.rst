@@ -6,8 +6,9 @@ document gives the NIC's physical and logic designers what they need to place, c
 the macro. Ports and registers are defined in the Alnus-AGG interface document, and the design behind them in
 the Alnus-AGG specification.
 
-The block is not signed off. The latest full sign-off run (route-4) ended SIGNOFF OPEN, and the views described
-here are built from its routed database, so they will change once the open items are closed. Every figure that
+The block is not signed off. The views described here are built from the routed database of run route-4,
+which ended SIGNOFF OPEN; the later run route-5 (SIGNOFF FAIL, see the release notes) changed the netlist and
+the clock tree, so the views will change once the open items are closed. Every figure that
 a run produced stands in the table of section Figures, marked with its run.
 
 Views

@@ -41,13 +41,14 @@ by ``make signoff`` and ``make handoff``.
 Sign-off status
 ---------------
 
-The block is not signed off. The latest full sign-off run, route-4, ended SIGNOFF OPEN with 23 checks passed,
-and the hand-off views of the integration notes were built from its routed database with ``make handoff`` and
-passed ``make check-views``. Run route-4 restarted from the clock tree database of route-3, so no single
-``make signoff`` from a clean checkout has produced it. The last such run, route-2, failed in the sign-off run
-and the clock report.
+The block is not signed off, and release 1.0 has not been made: no ``make signoff`` from a clean checkout of the
+current scripts has reached its end. The latest full sign-off run, route-5, ended SIGNOFF FAIL with 22 checks
+passed: ``slack`` and ``ir`` are open, and the outline goal failed because that run's floorplan grew with the
+netlist (held again at the frozen outline from commit 52d8073). Route-5 restarted from a trial placement, so no
+single ``make signoff`` produced it. The hand-off views of the integration notes were built from the routed
+database of route-4 and passed ``make check-views``.
 
-Every miss stands in the list of open items with its figure. As of run route-4:
+Every miss stands in the list of open items with its figure. As of run route-5:
 
 .. list-table::
    :header-rows: 1
@@ -57,49 +58,40 @@ Every miss stands in the list of open items with its figure. As of run route-4:
      - figure
      - cause
    * - slack
-     - setup -28.8 ps at SS in ``func`` (16 endpoints); hold -7.5 ps at FF in ``func`` (24 endpoints); hold
-       -82.8 ps at FF in ``scan_shift`` (167 endpoints); output hold of ``axil_rdata`` -56.4 ps at FF
-     - The setup paths run from a staging write queue head to a staging macro's write data. The shift-mode
-       hold paths from ``u_regfile.node_id`` to ``u_msg_builder.header_source`` are timed only in
-       ``scan_shift``, and the flow repairs hold with the functional constraints alone.
-   * - electrical
-     - 422 pins over the 320 ps slew limit at SS, the worst 461 ps; 465 ps at FF
-     - The worst pin is the root multiplexer's select (``scan_mode``), which case analysis holds constant and so
-       keeps out of the repair. At FF the worst are the scan enables of the fine-grained gate copies.
-   * - clocks
-     - ``clk_core`` port registers up to 66.3 ps from the mean against 47 (191 of 3,184); clock pin slew 68.5 ps
-       at TT against 60 (67 pins)
-     - The stream buffer registers sit behind gates of equal depth, yet their arrivals spread beyond the
-       window. The cause is not recorded yet.
+     - setup -99.5 ps at SS in ``func`` (142 endpoints); output setup of ``msg_in_tready`` -11.2 ps; hold
+       -3.8 ps at FF in ``func`` (2 endpoints); hold -47.1 ps at SS and -44.3 ps at FF in ``scan_shift``
+     - The setup paths end at the enables of fine gate copies, whose clock pins sit a level above the
+       registers that launch the enables. The shift-mode hold paths run from ``scan_in`` ports into the
+       register file's chain heads, which the functional hold repair does not see.
    * - ir
-     - static drop 7.51% on VDD and 7.34% on VSS against 3% (an estimate, macro power from the specification)
-     - The drop peaks at the 64x64 register files of the message builder, which are fed by minimum-width M7
-       straps every 84 tracks. A denser grid was tried and taken back because it cost routing capacity.
-   * - rtl
-     - 55 of 21,253 registers' next states and 16 staging macro inputs differ from the RTL; 30 RTL registers
-       have no partner in the netlist; the proof of ``u_rx_splitter.fetch_last`` is undecided
-     - The cause in synthesis is not traced yet.
+     - static drop 7.97% on VDD and 7.79% on VSS against 3% (an estimate, macro power from the specification)
+     - The drop peaks at the 64x64 register files of the message builder on the grid of route-4. The grid of
+       commit 72f0c91 is estimated at 2.6%, but its first placement buffered eight times as many nets and was
+       stopped.
+   * - goals
+     - die area 58,385 um2 against 57,154
+     - The floorplan derived the outline from the grown netlist; the outline is held again from commit 52d8073.
    * - clock-report
-     - insertion 499.6 ps at SS against 350; 423.7 ps through the divider at SS against 420; skew 137.0 ps
-       against 80
-     - The trunk, a regional gate and a leaf tree exceed the 350 ps budget at SS. Spread at the four regional
-       gates is met (12.7 ps).
+     - insertion 433.6 ps at SS against 350; skew 91.1 ps at SS against 80
+     - The tree below the gates, now built by the flow's script, still takes 220 to 230 ps against 165 at SS.
+       Through the divider (417.2 ps) and the gate spread (12.5 ps) pass, and every figure passes at TT and FF.
+   * - idle-power
+     - 15.28% against 15%
+     - Clock power is 10.2 of the 11.5 mW idle, on a tree with 5,513 balance buffers.
 
 Known weak points
 -----------------
 
-- The netlist is not yet proved equal to the RTL (item rtl). The testbench passes on the synthesized and the
-  final netlist, but the unmatched registers are not explained.
-- Insertion delay and skew miss their limits at SS and FF, as design review rows DR-10 and DR-11 record.
-  The NIC balances against the block's mean arrival, which the integration notes give.
+- Insertion delay and skew miss their limits at SS (items clock-report, DR-10 and DR-11 of the design
+  review). The NIC balances against the block's mean arrival, which the integration notes give.
 - Shift-mode hold is not repaired by the flow. The scan shift test runs without cell delays, so it shows the
-  chains correct in function while their hold at FF still misses by 82.8 ps.
+  chains correct in function while their hold still misses by 47.1 ps.
 - The macros have typical-only abstract views. Their timing is derated by 10%, and their power, which feeds
   the IR drop and the power figures, is an estimate.
-- The idle power ratio (10.37% against 15%) was measured on run route-3 and was not run on route-4.
+- The idle power ratio rose from 10.37% (route-3) to 15.28% (route-5) with the tree built by script.
 - The ``func`` timing models have no arcs for the ports on ``clk_ctl``, because the model writer ties arcs only
   to clocks defined on ports. The NIC times the AXI4-Lite port and ``ctl_phase`` against their budgets.
 - A copy placed MY cannot have both its M5 pins and its reserved M7 tracks on the NIC's track grids (integration
   notes, section Orientation).
-- The specification gives 21,265 scan flops in chains of 1,328 or 1,329; the routed database of route-4 holds
-  21,259, with one chain of 1,327.
+- The supply grid of commit 72f0c91 rests on an estimate only; its first placement repair grew to 7,464 buffers
+  and has not been explained.

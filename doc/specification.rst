@@ -353,7 +353,7 @@ Test
 ----
 
 Every register but the reset synchronizers, the divider and the control reset register is a scan flop. Sixteen
-chains of 1,328 or 1,329 flops each (21,265 in all at 32 contexts) shift on ``clk_scan`` at 100 MHz, stitched by location after placement.
+chains of 1,398 or 1,399 flops each (22,371 in all at 32 contexts, run route-5) shift on ``clk_scan`` at 100 MHz, stitched by location after placement.
 ASAP7 ``SDFHx*`` has only QN, so a chain inverts at every flop and the shift test accounts for the parity. Each
 chain changes domain once, between its ``clk_ctl`` and its ``clk_core`` flops, and only through a ``DLLx1``
 lockup latch on the launching clock. Every

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. ``runs/signoff.csv`` is generated: the sign-off command
-writes it with ``--record`` (last from run route-4), and it is not edited by hand. Setup figures are at SS with 5% derates and the
+writes it with ``--record`` (last from run route-5), and it is not edited by hand. Setup figures are at SS with 5% derates and the
 uncertainty in, hold at FF. Placed figures use ideal clocks and estimated wires. Area is the standard-cell area
 with macros, in um2.
 
@@ -109,3 +109,33 @@ with macros, in um2.
      - 0 (router); 0 (deck)
      - 14,711 (cells only, sign-off)
      - route-4
+   * - tree-1
+     - d442b26 (tree scripts)
+     - tree step only, four trials on placed databases (placement estimate)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - tree-1
+   * - route-5
+     - 6c646cd (netlist), d442b26 (tree and routing)
+     - tree to GDS on a trial placement of the registered staging head, full sign-off, own checks
+     - -99
+     - -3,787
+     - -47 (``scan_shift`` at SS); -4 in ``func`` at FF
+     - 0
+     - 0 (router); 0 (deck)
+     - 16,114 (cells only, sign-off)
+     - route-5
+   * - route-6
+     - 72f0c91 (new supply grid)
+     - ``make signoff`` from a clean clone, stopped in the repair after placement (7,464 buffers at 62,000 of 66,284 nets)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - route-5

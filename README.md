@@ -7,80 +7,65 @@ of per-rank slots. On receive it splits arriving messages back into per-rank lin
 AXI4-Lite register file on the divided clock, full scan and a planned clock trunk with four regional gates. It is
 implemented flat as one level, `alnus_agg`.
 
-![Routed layout, run route-4](runs/route-4.png)
+![Routed layout, run route-5](runs/route-5.png)
 
-Routed layout of run route-4: macros grey, flops colored by the regional gate that clocks them (orange transmit
+Routed layout of run route-5: macros grey, flops colored by the regional gate that clocks them (orange transmit
 control, green bank group 0, teal bank group 1, purple receive, red ungated, blue `clk_ctl`).
 
 ## Targets and results
 
-The design is not signed off. It is routed to GDS with no router or deck violation, and the latest full
-sign-off run in both modes (route-4) ends SIGNOFF OPEN: setup at SS, hold, slew, clock port skew and clock pin
-slew, IR drop and the RTL comparison miss, and each miss stands in `signoff/pending` with its figure and run.
-The clock report misses insertion and skew. The RTL is frozen at commit 7b46680 (specification,
-section "RTL freeze"); from there on an RTL change needs a reason from a report, a review finding or a failing
-test. Each figure names the run that made it (records in `runs/`); bench figures are from the sign-off run of
-route-4.
+The design is not signed off. The latest full sign-off run in both modes (route-5) ends SIGNOFF FAIL: setup
+and hold (`slack`) and IR drop stand open in `signoff/pending`, and the outline goal fails because that run's
+floorplan grew with the netlist; commit 52d8073 holds the outline again, after the run. Slew (`electrical`),
+clock port skew and clock pin slew (`clocks`) and the RTL comparison (`rtl`), open in route-4, pass in route-5.
+The clock report still misses insertion and skew at SS, and the idle ratio is 0.28 points over its limit. The
+RTL was frozen at commit 7b46680; the one change after it, with its reason, is in the specification's section
+"RTL freeze". Each figure names the run that made it (records in `runs/`); bench figures are from the sign-off
+run of route-5.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, both modes, sign-off | no violation | -28.8 ps in `func` (16 endpoints, into a staging macro's write data) | route-4 |
-| hold at SS, TT and FF, both modes, sign-off | no violation | `func`: met at SS and TT, -7.5 ps at FF (24 endpoints); `scan_shift`: -82.8 ps at FF (167 endpoints) | route-4 |
+| setup at SS, both modes, sign-off | no violation | -99.5 ps in `func` (142 endpoints, the enables of fine gate copies); `msg_in_tready` output -11.2 ps | route-5 |
+| hold at SS, TT and FF, both modes, sign-off | no violation | `func`: -3.8 ps at FF (2 endpoints); `scan_shift`: -47.1 ps at SS, -44.3 ps at FF (130 endpoints, `scan_in` into the register file's chain heads) | route-5 |
 | transmit throughput, sustained workload | at least 85 lines per 100 cycles | 93.8 (92.7 at 24 contexts, 97.0 at 48) | bench `test=workload`, `make bench-sizes` |
 | receive throughput, sustained workload | at least 85 lines per 100 cycles | 100.0 | bench `test=workload` |
 | header latency at an idle `msg_out` | at most 9 cycles | 7 | bench `test=latency` |
 | even nodes only, one node only | at least 85 lines per 100 cycles | 100.0, 100.0 | bench `test=order` |
-| insertion delay to every `clk_core` sink, at SS | 350 ps | 499.6 ps | route-4, `make clock-report` |
-| insertion through the divider, at SS | 420 ps | 423.7 ps | route-4, `make clock-report` |
-| skew across `clk_core` with macro clock pins | 80 ps | 137.0 ps at SS | route-4, `make clock-report` |
-| spread of the trunk at the four regional gates | 20 ps | 12.7 ps at SS, 10.7 at FF | route-4, `make clock-report` |
-| port registers from the mean arrival, sign-off | 47 ps | 66.3 ps (191 of 3,184) | route-4 |
-| clock pin slew at TT, sign-off | 60 ps | 68.5 ps (67 of 21,281 pins) | route-4 |
-| signal slew, sign-off | 320 ps | 461 ps at SS (422 pins) | route-4 |
-| idle standard-cell power over workload | at most 15% | 10.37% (TT, routed SPEF; macro power, an estimate from the abstract SRAM views, left out) | route-3, `make idle-power` |
-| static IR drop, sign-off | at most 3% per rail | 7.51% VDD, 7.34% VSS (estimate: macro power from the specification) | route-4 |
-| SLVT share of instances | at most 35% | 9.4% (7,667 of 81,526) | route-4, `make check-layout` |
-| outline and utilization | 2.5:1, 54% at the start | die 378.0 x 151.2 um, core 373.68 x 146.88 um (54,886 um2), 54.7% placed, 59.8% routed | route-2 and route-4, `make check-floorplan`, `make check-layout` |
-| every third M7 track free, no signal above M7 | reserved across the block | 1,969 of 5,906 tracks free; none above M7 | route-4, `make check-layout` |
-| routing and decks, sign-off | no violation | 0 router violations, 0 deck markers, LVS by tracing passes | route-4 |
-| size | about 50,000 placed instances, 24 to 48 contexts | 53,708 logic cells in the synthesized netlist, 81,526 placed cells after the tree and repair (sign-off's counts), at 32 contexts | route-4 |
+| insertion delay to every `clk_core` sink, at SS | 350 ps | 433.6 ps (342.5 at TT, 294.9 at FF) | route-5, `make clock-report` |
+| insertion through the divider, at SS | 420 ps | 417.2 ps | route-5, `make clock-report` |
+| skew across `clk_core` with macro clock pins | 80 ps | 91.1 ps at SS (71.5 at TT, 62.6 at FF) | route-5, `make clock-report` |
+| spread of the trunk at the four regional gates | 20 ps | 12.5 ps at SS, 11.0 at FF | route-5, `make clock-report` |
+| port registers from the mean arrival, clock pin slew, sign-off | 47 ps, 60 ps at TT | pass | route-5, sign-off `clocks` |
+| signal slew, capacitance and fanout, sign-off | 320 ps | pass | route-5, sign-off `electrical` |
+| idle standard-cell power over workload | at most 15% | 15.28% (TT, routed SPEF; macro power, an estimate from the abstract SRAM views, left out) | route-5, `make idle-power` |
+| static IR drop, sign-off | at most 3% per rail | 7.97% VDD, 7.79% VSS on route-4's grid (estimate: macro power from the specification on the abstract views); the grid of 72f0c91 is estimated at 2.6% | route-5; `make ir-estimate` |
+| SLVT share of instances | at most 35% | 13.6% (12,126 of 89,018) | route-5, `make check-layout` |
+| outline and utilization | 2.5:1, 54% at the start, die at most 57,154 um2 (frozen 378.0 x 151.2 um) | 382.05 x 152.82 um (58,385 um2), 54.6% placed, 61.1% routed; held at 378.0 x 151.2 um from commit 52d8073 | route-5, `make check-floorplan`, `make check-layout` |
+| every third M7 track free, no signal above M7 | reserved across the block | 1,990 of 5,970 tracks free; none above M7 | route-5, `make check-layout` |
+| routing and decks, sign-off | no violation | 0 router violations, 0 deck markers, LVS by tracing passes | route-5 |
+| RTL against netlist, sign-off | proved | passes | route-5, sign-off `rtl` |
+| size | about 50,000 placed instances, 24 to 48 contexts | 61,206 cells in the synthesized netlist, 89,018 placed cells after the tree and repair, at 32 contexts | route-5 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.5% and 99.5% | sign-off `coverage`, in CI |
-| scan shift through every chain | every chain | 16 chains of 1,328 or 1,329 flops, no wrong bit, on the routed netlist | route-2, route-3 and route-4, `make scan-shift` |
+| scan shift through every chain | every chain | 16 chains of 1,398 or 1,399 flops, no wrong bit, on the routed netlist | route-5, `make scan-shift` |
 | no unknown control output after reset | four-state run | none | `make four-state` |
 
-`make signoff` last ran on commit 1e4baa7, from a clean clone, as run route-2: it failed, because the sign-off
-run and `make clock-report` failed; `check-layout`, `check-floorplan`, `scan-shift`, `four-state` and
-`idle-power` passed. Synthesis to GDS took 68 minutes on twelve threads, the sign-off run 27 and the own checks
-about 25. Run route-3 is the flow of the current scripts from the clock tree on (repeaters on long clock wires,
-scan enable repair at global routing), run on the placed database of route-2: the stages up to placement are
-the same as at 1e4baa7. A denser supply grid was tried and taken back (run record route-3).
-Run route-4 adds the hold repair on global-route parasitics (commit 85e7554) on the tree database of route-3:
-1,037 hold buffers in 25 minutes took the hold estimate at global routing from -54.9 to +7.0 ps. Runs route-3
-and route-4 use the current scripts, but each restarted from the database of the run before it, so no single
-`make signoff` has produced them yet.
+Route-5 ran the scripts of commit d442b26 on a placement of the netlist of commit 6c646cd made with the
+earlier supply grid, and restarted from that database (tree, global routing, detailed routing, GDS), so no
+single `make signoff` has produced it. Its own checks ran beside the sign-off run on its database:
+`clock-report` and `idle-power` failed, `check-layout`, `check-floorplan` and `scan-shift` passed. The clean
+`make signoff` of commit 72f0c91 (route-6) was stopped in the repair after placement, where the new supply grid
+had led to 7,464 buffers against 886 (record route-5). `make signoff` last ran to its end on commit 1e4baa7
+(route-2). The tree trials and the arrival table behind the new tree are in record tree-1.
 
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
-spread (`make clock-report`), free M7 tracks, top layer, SLVT share, outline and utilization
-(`make check-layout`, `make check-floorplan`), scan shift (`make scan-shift`), the idle ratio
-(`make idle-power`) and the four-state reset run (`make four-state`). Each has a `-bad` target that must fail; `idle-power-bad`, `clock-report-bad`, `check-layout-bad` and
-`scan-shift-bad` were seen to fail on the databases of run route-2, and CI runs the floorplan, placement and
-four-state ones.
+spread (`make clock-report`, `make clock-table`), free M7 tracks, top layer, SLVT share, outline and
+utilization (`make check-layout`, `make check-floorplan`), scan shift (`make scan-shift`), the idle ratio
+(`make idle-power`), the four-state reset run (`make four-state`), the hand-off views (`make check-views`) and
+the risk paths (`make risk-paths`). Each check has a `-bad` target that must fail; `idle-power-bad`,
+`clock-report-bad`, `check-layout-bad` and `scan-shift-bad` were seen to fail on the databases of run route-2,
+`check-views-bad` and `risk-paths-bad` on route-4's, and CI runs the floorplan, placement and four-state ones.
 No check of the sign-off command is open as a fault of the command itself.
-
-### Changes after route-4
-
-The figures above are those of route-4. Since then the flow and the RTL changed, and their full run from a
-clean checkout (route-5, commit 72f0c91) is in progress; until it ends, the figures below are estimates from
-trial runs on placed or tree databases, not sign-off results.
-
-| change | estimate | run |
-|---|---|---|
-| tree below the gates built by script (cluster and region buffers, repeated feed lines), shift clock of `clk_ctl` delayed like the divider | insertion 422.5 ps at SS, skew 75.2 ps, 411.7 ps through the divider, on the placement estimate (route-4's tree: 453 ps in the same estimate) | tree trial T4, `make clock-report`, record tree-1 |
-| staging write data from one register copy per macro (RTL change after freeze) | worst setup slack at the macros' write data 543 ps on the placed database, against 182 ps for route-4 | synthesis trial, own timing script |
-| synthesis keeps register names and don't-care values | `rtl` proves all 22,383 registers and 2,460 macro inputs | sign-off `rtl` on the trial build |
-| supply grid: M6 under M8, M7 on its tracks, grids over the register files | 18.1 mV VDD, 10.7 mV VSS against 21 (52.7 mV for the old grid) | `make ir-estimate` on route-2's placement |
-| scan enables of gate copies buffered, `scan_mode` repaired, slew repair at global route aimed at 80% of the limit | not yet measured | |
 
 ## Building and testing
 
