@@ -96,6 +96,15 @@ made it 382.05 x 152.82 um, over the outline frozen at the RTL freeze and carrie
 ``die_area_um2``. Commit 52d8073 holds the outline at 378.0 x 151.2 um; at that size the placed utilization of
 this netlist is about 55.8%, within the floorplan check's window of 52 to 57%.
 
+Views and risk paths
+--------------------
+
+``make handoff`` and ``make check-views`` on this database passed (16 chains of 1,398 or 1,399 flops with one
+lockup latch each, every LEF and Liberty pin against the RTL ports, the reserved M7 tracks free).
+``make risk-paths`` on sign-off's parasitics of this run: the close loop from ``line_select`` has 380.3 ps of
+setup slack at SS in all 32 contexts, and the four regional gate enables have at least 392.5 ps of setup slack at
+SS and 197.0 ps of hold slack at FF. The specification's risk table still gives the route-4 figures.
+
 What was not run
 ----------------
 
