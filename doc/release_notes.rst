@@ -66,8 +66,7 @@ Every miss stands in the list of open items with its figure. As of run route-5:
    * - ir
      - static drop 7.97% on VDD and 7.79% on VSS against 3% (an estimate, macro power from the specification)
      - The drop peaks at the 64x64 register files of the message builder on the grid of route-4. The grid of
-       commit 72f0c91 is estimated at 2.6%, but its first placement buffered eight times as many nets and was
-       stopped.
+       commit 72f0c91 is estimated at 2.6% and has not been routed yet.
    * - goals
      - die area 58,385 um2 against 57,154
      - The floorplan derived the outline from the grown netlist; the outline is held again from commit 52d8073.
@@ -93,5 +92,6 @@ Known weak points
   to clocks defined on ports. The NIC times the AXI4-Lite port and ``ctl_phase`` against their budgets.
 - A copy placed MY cannot have both its M5 pins and its reserved M7 tracks on the NIC's track grids (integration
   notes, section Orientation).
-- The supply grid of commit 72f0c91 rests on an estimate only; its first placement repair grew to 7,464 buffers
-  and has not been explained.
+- The supply grid of commit 72f0c91 rests on an estimate only. Its first clean run (route-6, larger derived
+  outline) inserted 7,464 buffers in the repair after placement and was stopped; at the frozen outline the same
+  step inserted 882 buffers, and the cause of the first is not explained.

@@ -112,4 +112,7 @@ No ``make signoff`` from a clean checkout produced this run. The clean run of co
 new supply grid) was stopped in the repair after placement: it had buffered 3,455 nets with 7,464 buffers
 (+5.9% area) at 62,000 of 66,284 nets, against 886 buffers on 16 nets for the same netlist on the old grid.
 Global placement on the new grid had ended at a weighted routing congestion of 1.60 without the revert to its
-best snapshot that the old grid's run made; the cause was not traced further.
+best snapshot that the old grid's run made. The same repair step on the global placement that CI made at commit
+52d8073 (the new grid at the frozen outline, eight threads) inserted 882 buffers in 15 nets, so the new grid
+alone does not cause it; route-6 differed in its larger derived outline and in the end of its global placement.
+The cause was not traced further.

@@ -54,8 +54,9 @@ Route-5 ran the scripts of commit d442b26 on a placement of the netlist of commi
 earlier supply grid, and restarted from that database (tree, global routing, detailed routing, GDS), so no
 single `make signoff` has produced it. Its own checks ran beside the sign-off run on its database:
 `clock-report` and `idle-power` failed, `check-layout`, `check-floorplan` and `scan-shift` passed. The clean
-`make signoff` of commit 72f0c91 (route-6) was stopped in the repair after placement, where the new supply grid
-had led to 7,464 buffers against 886 (record route-5). `make signoff` last ran to its end on commit 1e4baa7
+`make signoff` of commit 72f0c91 (route-6) was stopped in the repair after placement at 7,464 buffers, against
+882 for the same step on CI's placement of commit 52d8073, whose grid is the same but whose outline is the
+frozen one (record route-5). `make signoff` last ran to its end on commit 1e4baa7
 (route-2). The tree trials and the arrival table behind the new tree are in record tree-1.
 
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
