@@ -116,3 +116,11 @@ best snapshot that the old grid's run made. The same repair step on the global p
 52d8073 (the new grid at the frozen outline, eight threads) inserted 882 buffers in 15 nets, so the new grid
 alone does not cause it; route-6 differed in its larger derived outline and in the end of its global placement.
 The cause was not traced further.
+
+The tree step was also run on CI's global placement of commit 52d8073 (new grid, frozen outline), after the
+repair and legalisation of placement (ten threads). On the placement estimate at SS it reads 450.3 ps of
+insertion, 443.4 ps through the divider and 82.3 ps of skew (T4 on the larger outline: 422.5, 411.7 and 75.2),
+with 8,498 balance buffers and 4,911 hold buffers after the tree. The frozen outline therefore costs the tree
+about 28 ps at SS and brings the divider path over its limit again; this was seen at the end of the session and
+is not yet acted on.
+
