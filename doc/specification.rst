@@ -227,7 +227,8 @@ Clocks
 
 The clock structure is ``clk_core`` through the root multiplexer ``u_clock_mux_root`` (``scan_mode`` selects
 ``clk_scan``) to the trunk hub, then four regional gates and an ungated branch. The divider ``u_clock_divider``
-is clocked from the hub and its output passes ``u_clock_mux_ctl``, which selects the hub clock in scan shift.
+is clocked from the root net, ahead of the hub buffer, and its output passes ``u_clock_mux_ctl``, which selects
+the hub clock in scan shift.
 ``clk_core`` and ``clk_ctl`` are synchronous, and paths between them are timed as they stand. A path from a
 ``clk_core`` register to a ``clk_ctl`` register has 941 ps.
 
@@ -275,14 +276,15 @@ balanced arms to the four regional gates, with vertical runs on M5 and horizonta
 double spacing. It stays off M7, because every free M7 track has a reserved neighbour. Below each regional gate,
 the ungated buffer and the ``clk_ctl`` multiplexer the tree is built by the flow's own script in three levels.
 Every group of at most 28 registers within 20 um gets a leaf driver, every ten leaf drivers within 25 um a
-cluster driver, and the cluster drivers within 100 um a region buffer. Feed lines of repeaters every 70 um run
-from the gate to the region buffers, and up to four region buffers within 40 um share one line. A fine-grained
+cluster driver, and the cluster drivers within 100 um a region buffer, unless there are only one or two of them.
+Feed lines of repeaters every 60 um run from the gate to the region buffers, and up to four region buffers within
+40 um share one line. No other repeater is put on a feed line. A fine-grained
 gate whose registers form one leaf group is their leaf driver. A larger one drives leaf buffers and is copied
 once for each cluster of them, in the place of the cluster buffer, so that its enable reaches a few copies
 rather than one per leaf group. Delay buffers then raise the early leaves into a 48 ps window below the latest. The ``clk_ctl`` multiplexer stands beside the divider at the hub,
-and its shift input passes five buffers that stand in for the divider's delay, so that the ``clk_ctl``
-registers shift with the ``clk_core`` registers. The divider is clocked from the hub, ahead of the balanced
-sinks, because 420 ps through it cannot be met from a leaf, and its clock pin is left out of the skew figure for
+and its shift input passes four buffers from the hub that stand in for the divider's delay from the root net,
+so that the ``clk_ctl`` registers shift with the ``clk_core`` registers. The divider is clocked from the root
+net, ahead of the balanced sinks, because 420 ps through it cannot be met from a leaf, and its clock pin is left out of the skew figure for
 that reason.
 
 .. list-table::
@@ -296,7 +298,8 @@ that reason.
      - 150 ps pin to regional gate, 35 ps through it, 165 ps below it
    * - insertion delay through the divider
      - 420 ps
-     - divider from the hub, about 200 ps to the ``clk_ctl`` sinks after it
+     - divider from the root net, about 60 ps from the pin, 120 ps through the divider and multiplexer, 200 ps
+       from the multiplexer to the ``clk_ctl`` sinks
    * - skew across the domain, macros included
      - 80 ps
      -

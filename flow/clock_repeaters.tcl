@@ -7,7 +7,10 @@
 # across at most); each group gets a repeater at its centre and a chain of repeaters back
 # towards the driver, one every 50 um at most, which turns wire delay into cell delay.
 # The resizer's repair_clock_nets cannot serve: it stops on the trunk's do-not-touch nets.
-# Trunk nets, special nets and nets driven by do-not-touch cells stay as built.
+# Trunk nets, special nets and nets driven by do-not-touch cells stay as built, and so do
+# the feed lines of the branch trees, which are repeated at their own step. In run route-8
+# a repeater stood beside every feed repeater whose hop was over 50 um, and the clk_ctl
+# feed took seven buffers and 219 ps for 200 um.
 global repeaters cr_block cr_dbu cr_core cr_blocked repeater_cell
 set cr_block [ord::get_db_block]
 set cr_dbu [$cr_block getDefUnits]
@@ -86,6 +89,9 @@ proc add_repeater {net_name load_pins x y} {
 set candidates {}
 foreach net [$cr_block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  if {[$net getName] in $::clock_line_nets} {
     continue
   }
   set box [$net getTermBBox]

@@ -74,6 +74,7 @@ set region_span [dbu 100]
 set cluster_buffer BUFx12f_ASAP7_75t_SL
 set region_buffer BUFx16f_ASAP7_75t_SL
 set ::clock_feed_nets {}
+set ::clock_line_nets {}
 set ::gate_level {}
 
 # fine gates
@@ -277,7 +278,7 @@ puts "clock trunk: $buffers leaf buffers on the regional nets, the ungated branc
 # cluster_span, each driven by a cluster buffer, and cluster buffers and fine gates at
 # cluster level into regions within region_span, each driven by a region buffer. Region
 # buffers are fed from the branch root by feed lines
-set feed_step [dbu 70]
+set feed_step [dbu 60]
 set feed_buffer BUFx16f_ASAP7_75t_SL
 set line_ends 4
 set line_span [dbu 40]
@@ -354,15 +355,17 @@ foreach branch [concat $gate_names ungated ctl] {
     incr cluster_count
   }
 
-  # regions; a lone cluster input is a region end of its own
+  # regions; the inputs of a region of one or two clusters are region ends themselves,
+  # since the feed line's last repeater can drive them and a region buffer would only add
+  # a level (the register file's two clusters, 14 um apart, had one in run route-8)
   set regions {}
   if {[llength $cluster_inputs]} {
     set regions [leaf_groups $cluster_inputs $region_sinks $region_span]
   }
   set ends {}
   foreach group $regions {
-    if {[llength $group] == 1} {
-      lappend ends [lindex $group 0]
+    if {[llength $group] <= 2} {
+      lappend ends {*}$group
       continue
     }
     set buffer [odb::dbInst_create $block [$db findMaster $region_buffer] clock_region_${branch}_$region_count]
@@ -390,6 +393,7 @@ foreach branch [concat $gate_names ungated ctl] {
       [$repeater findITerm A] connect $previous
       set previous [new_net clock_feed_${branch}_${line_count}_$link]
       lappend ::clock_feed_nets [$previous getName]
+      lappend ::clock_line_nets [$previous getName]
       [$repeater findITerm Y] connect $previous
       incr feed_count
     }

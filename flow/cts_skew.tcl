@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # leaf nets of clk_core and clk_ctl: clock nets that drive register or macro clock pins,
-# with the latest arrival among their sinks
+# with the latest arrival among their sinks; the divider, clocked from the root net ahead
+# of every leaf, is left out
 proc leaf_arrivals {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -20,6 +21,9 @@ proc leaf_arrivals {} {
       set inst [$term getInst]
       set master [$inst getMaster]
       set pin_name [[$term getMTerm] getName]
+      if {[string match u_clock_divider.* [$inst getName]]} {
+        continue
+      }
       if {!([$master isBlock] && [[$term getMTerm] getSigType] eq "CLOCK")
           && !([regexp {^(SDFH|DFF|DLL)} [$master getName]] && $pin_name eq "CLK")} {
         continue
@@ -156,8 +160,7 @@ puts "cts skew: $delayed_gates fine gates delayed by $inserted buffers ahead of 
 estimate_parasitics -placement
 
 # the early leaves are delayed towards the window by chains of buffers, each about one
-# stage long, and then corrected a buffer at a time; the hub net, which clocks the divider
-# ahead of all of them, is left out
+# stage long, and then corrected a buffer at a time
 for {set round 0} {$round < 4} {incr round} {
   set leaves [leaf_arrivals]
   set values [lsort -real [lmap leaf $leaves { lindex $leaf 1 }]]

@@ -260,8 +260,10 @@ puts [format "clock trunk: clk_ctl multiplexer at %.2f %.2f um" {*}[lmap value $
 # in shift the multiplexer bypasses the divider, whose register, inverter and naming buffer
 # delay clk_ctl by about 100 ps at SS; without the same delay on the shift input the
 # clk_ctl registers shift that much earlier than in func, and the paths from them to
-# clk_core registers missed hold by 83 ps at FF (run route-4)
-set shift_cells {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# clk_core registers missed hold by 83 ps at FF (run route-4). The divider is clocked from
+# the root net after the tree (trunk_restore.tcl), a hub buffer ahead of this chain, so
+# the chain is that much shorter than the divider path
+set shift_cells {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set previous $hub_net
 foreach master_name $shift_cells index [lsearch -all $shift_cells *] {
   set cell [new_cell $master_name clock_shift_delay_$index \

@@ -78,15 +78,17 @@ foreach name {tx_control bank0 bank1 rx} {
   puts "trunk restore: arm $name straight, [llength $delays] delay buffers below its gate"
 }
 
-# the divider and the shift clock of the clk_ctl multiplexer go back onto the hub, ahead
-# of the balanced sinks
-foreach {pattern pin} {u_clock_divider.* CLK clock_shift_delay_0 A} {
+# the shift clock of the clk_ctl multiplexer goes back onto the hub, and the divider onto
+# the root net ahead of the hub buffer, which takes 24 ps off every clk_ctl arrival (the
+# divider path reached 485.0 ps at SS against 420 in run route-8)
+set root_net [[[$block findInst clock_hub_buffer] findITerm A] getNet]
+foreach {pattern pin net} [list u_clock_divider.* CLK $root_net clock_shift_delay_0 A $hub_net] {
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]] && [[$inst getMaster] getName] ne "" && [$inst findITerm $pin] ne "NULL"
         && [regexp {^(DFF|BUF)} [[$inst getMaster] getName]]} {
       set term [$inst findITerm $pin]
       $term disconnect
-      $term connect $hub_net
+      $term connect $net
     }
   }
 }

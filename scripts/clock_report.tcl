@@ -230,7 +230,7 @@ check insertion [lindex $latest 0] [expr {$functional ? $insertion_limit : ""}] 
 check divider [lindex $ctl_latest 0] [expr {$functional ? $divider_limit : ""}] \
   "latest of [llength $sinks(ctl)] sinks after the divider at [lindex $ctl_latest 1]"
 check skew [expr {[lindex $latest 0] - [lindex $earliest 0]}] $skew_limit \
-  [format "earliest %.1f ps at %s; macros %.1f to %.1f ps; divider clock pin %.1f ps left out, since it is clocked from the hub ahead of the balanced sinks" \
+  [format "earliest %.1f ps at %s; macros %.1f to %.1f ps; divider clock pin %.1f ps left out, since it is clocked from the root net ahead of the balanced sinks" \
     [lindex $earliest 0] [lindex $earliest 1] $macro_earliest $macro_latest [arrival $divider_pin]]
 
 # trunk arrivals at the regional gates
