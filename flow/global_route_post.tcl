@@ -7,10 +7,11 @@ puts "global route: slew and capacitance repair on global-route parasitics"
 estimate_parasitics -global_routing
 # the scan enable tree, which reaches every scan flop and gate copy, is repaired too
 # (gate copy SE pins at 492 ps of slew at SS in the first run with this hook)
-# the repair aims at 80% of the slew limit: sign-off's extraction read up to 45% more slew
-# than this estimate on long nets of many pins (run route-4)
+# the repair aims at 68% of the slew limit: sign-off's extraction read up to 45% more slew
+# than this estimate on long nets of many pins (run route-4), and at 80% seven pins on nets
+# of 100 to 122 um came out 30% above it, up to 333 ps against 320 (run route-8)
 source $::env(FLOW_SCRIPTS)/resize_scan_enable.tcl
-repair_design -verbose -slew_margin 20 -cap_margin 10
+repair_design -verbose -slew_margin 32 -cap_margin 10
 source $::env(FLOW_SCRIPTS)/restore_scan_enable.tcl
 global_route -start_incremental
 detailed_placement
