@@ -94,6 +94,97 @@ set moves [expr {[info exists ::env(ECO_MOVES)] ? $::env(ECO_MOVES) : "vt_swap"}
 repair_timing -setup -setup_margin 5 -sequence $moves -skip_pin_swap -skip_last_gasp -verbose
 figures "after threshold swaps"
 
+# slew: the driver of every pin over its limit goes to the SLVT flavour in place, since
+# detailed routing is not run again here (route-8: seven pins up to 333 ps against 320, on
+# a 122 um scan-enable net of 17 loads and a 102 um net from an x1 scan flop)
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq "" || [regexp {^(max slew|Pin +Limit +Slew +Slack|-+)$} [string trim $line]]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+      error "eco: slew report line not read: $line"
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "eco: [llength $pins] slew violations read, [sta::max_slew_violation_count] counted"
+  }
+  return $pins
+}
+
+proc slew_driver {block pin} {
+  set split [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no cell for the pin $pin"
+  }
+  set term [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  if {$term eq "NULL"} {
+    error "eco: no pin $pin"
+  }
+  if {[$term isOutputSignal]} {
+    return $inst
+  }
+  foreach other [[$term getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return "NULL"
+}
+
+set hold_before [sta::worst_slack -min -corner fast]
+set slew_pins [slew_violators]
+puts "eco: [llength $slew_pins] pins over the slew limit"
+set slew_swaps {}
+set slew_drivers {}
+foreach pin $slew_pins {
+  set driver [slew_driver $block $pin]
+  if {$driver ne "NULL" && $driver in $slew_drivers} {
+    continue
+  }
+  lappend slew_drivers $driver
+  if {$driver eq "NULL" || [$driver isDoNotTouch]} {
+    puts "eco: slew at $pin left, its driver is a port or held"
+    continue
+  }
+  set master_name [[$driver getMaster] getName]
+  set faster [regsub {_ASAP7_75t_(R|L)$} $master_name {_ASAP7_75t_SL}]
+  if {$faster eq $master_name || [[ord::get_db] findMaster $faster] eq "NULL"} {
+    puts "eco: slew at $pin left, its driver [$driver getName] is $master_name"
+    continue
+  }
+  set cell [sta::find_instance [$driver getName]]
+  if {$cell eq "" || $cell eq "NULL"} {
+    error "eco: no timing instance [$driver getName]"
+  }
+  replace_cell $cell $faster
+  puts "eco: slew at $pin, driver [$driver getName] from $master_name to $faster"
+  lappend slew_swaps $cell $master_name
+}
+puts "eco: [expr {[llength $slew_swaps] / 2}] drivers swapped for slew, [sta::max_slew_violation_count] pins over the limit left:\
+  [join [slew_violators] {, }]"
+# a faster driver must not cost hold at the fast corner; if it does, every slew swap is
+# taken back and the slew misses stand as they were
+set hold_after [sta::worst_slack -min -corner fast]
+if {$hold_after < min(0.0, $hold_before) - 1.0} {
+  foreach {cell master_name} $slew_swaps {
+    replace_cell $cell $master_name
+  }
+  puts [format "eco: slew swaps taken back, hold at the fast corner went from %.1f to %.1f ps" \
+    $hold_before $hold_after]
+}
+figures "after slew swaps"
+
 # every change must be a swap of flavour in place
 set swaps {}
 foreach inst [$block getInsts] {
