@@ -60,8 +60,12 @@ source $::env(FLOW_SCRIPTS)/trunk_report.tcl
 # hold buffers may use the kit's delay cells, which the platform bars with its xp cells;
 # POST_CTS_REPAIR=0 leaves out the repair, for clock tree studies only
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
+# The buffer cap is raised from the resizer's 20%: with both corners loaded, the clk_ctl
+# capture of ctl_phase reads a hold miss that sign-off, one corner at a time, does not see,
+# and the repair adds buffers against it until the cap stops the flow (15,489 buffers at
+# 18,240 iterations on the tree of commit b8cd82d)
 if {![info exists ::env(POST_CTS_REPAIR)] || $::env(POST_CTS_REPAIR)} {
-  repair_timing_helper
+  repair_timing_helper -max_buffer_percent 35
 }
 detailed_placement
 check_placement -verbose
