@@ -6,8 +6,8 @@ document gives the NIC's physical and logic designers what they need to place, c
 the macro. Ports and registers are defined in the Alnus-AGG interface document, and the design behind them in
 the Alnus-AGG specification.
 
-The block is not signed off. The views described here are built from the routed database of run route-8, the
-database of release 1.0, whose open items are listed in the release notes. Every figure that a run produced
+The block is not signed off. The views described here are built from the routed database of run route-9, the
+database of release 1.1, whose open items are listed in the release notes. Every figure that a run produced
 stands in the table of section Figures, marked with its run.
 
 Views
@@ -246,7 +246,7 @@ routed database.
 Sign-off status
 ---------------
 
-Sign-off times both modes at SS, TT and FF, with extracted parasitics and 5% OCV. In run route-8, 24 checks
+Sign-off times both modes at SS, TT and FF, with extracted parasitics and 5% OCV. In run route-9, 25 checks
 passed: the testbench on the RTL and on the synthesized and final netlists, coverage, mutants, the final
 netlist against the synthesized one and against the RTL, netlist structure, clock-domain crossings, placement,
 macros, the supply grid and static IR drop, routing, power, DRC, LVS by tracing, the corners, the parasitics,
@@ -257,19 +257,19 @@ project's goals, and the design and lock checks. These did not:
    :header-rows: 1
 
    * - check
-     - miss in run route-8
+     - miss in run route-9
    * - setup and hold slack
      - setup at SS in ``func``, hold at FF in ``func``, hold at SS, TT and FF in ``scan_shift``
    * - electrical
-     - signal slew over 320 ps on seven scan-enable pins
+     - signal slew over 320 ps on 26 scan-enable pins
 
-The block's own checks add insertion delay, the divider path and skew, which miss (section Figures), and the
-reserved tracks, outline, utilization, SLVT share and scan shift, which pass.
+The block's own checks add insertion delay and skew, which miss (section Figures), and the divider path, the
+gate spread, the reserved tracks, outline, utilization, SLVT share and scan shift, which pass.
 
 Figures
 -------
 
-Pin positions were read from the LEF of route-4 and of route-8 where the table says so. The floorplan, pin and
+Pin positions were read from the LEF of route-4 and of route-9 where the table says so. The floorplan, pin and
 grid scripts place them the same way at the frozen outline.
 
 .. list-table::
@@ -280,13 +280,13 @@ grid scripts place them the same way at the frozen outline.
      - run
    * - die
      - 378.000 x 151.200 um
-     - route-8, ``make check-layout``
+     - route-9, ``make check-layout``
    * - ``clk_core`` pin
      - M5, 189.036 um from the west edge on the south edge
-     - route-8, LEF
+     - route-9, LEF
    * - ``frag_in`` pins
      - 525 on M5, south edge, 128.460 to 182.796 um
-     - route-4 (count 525 in route-8's LEF)
+     - route-4 (count 525 in route-9's LEF)
    * - ``rank_out`` pins
      - 532 on M5, south edge, 302.412 to 357.420 um
      - route-4
@@ -295,7 +295,7 @@ grid scripts place them the same way at the frozen outline.
      - route-4
    * - ``msg_in`` pins
      - 521 on M5, north edge, 302.988 to 356.940 um
-     - route-4 (count 521 in route-8's LEF)
+     - route-4 (count 521 in route-9's LEF)
    * - scan and reset pins
      - 37 on M4, west edge, 61.836 to 68.748 um from the south edge
      - route-4
@@ -304,43 +304,43 @@ grid scripts place them the same way at the frozen outline.
      - route-4
    * - supply straps
      - VDD 17 on M9 and 7 on M8, VSS 18 on M9 and 7 on M8
-     - route-8, LEF
+     - route-9, LEF
    * - reserved M7 tracks
      - 1,969 of 5,906, free across the block
-     - route-8, ``make check-layout`` and ``make check-views``
+     - route-9, ``make check-layout`` and ``make check-views``
    * - mean ``clk_core`` arrival at the registers, SS / TT / FF
-     - 361.2 / 284.4 / 244.2 ps
-     - route-8, sign-off
+     - 324.0 / 255.7 / 220.0 ps
+     - route-9, sign-off's parasitics and constraints, one corner per session
    * - mean ``clk_ctl`` arrival at the registers, SS / TT / FF
-     - 443.4 / 348.7 / 298.8 ps
-     - route-8, sign-off
+     - 333.9 / 259.4 / 219.8 ps
+     - route-9, sign-off's parasitics and constraints, one corner per session
    * - mean ``clk_core`` arrival from the pin without a driving cell, as in the models, SS / TT / FF
-     - 353.5 / 279.0 / 240.3 ps
-     - route-8, ``make handoff``
+     - 316.3 / 250.4 / 216.2 ps
+     - route-9, ``make handoff``
    * - longest ``clk_core`` insertion delay, SS / FF
-     - 484.9 / 358.2 ps (limit 350)
-     - route-8, ``make clock-report``
+     - 414.1 / 305.5 ps (limit 350)
+     - route-9, ``make clock-report``
    * - insertion delay through the divider, SS
-     - 485.0 ps (limit 420)
-     - route-8, ``make clock-report``
+     - 371.0 ps (limit 420)
+     - route-9, ``make clock-report``
    * - ``clk_core`` skew with macro clock pins, SS / FF
-     - 136.2 / 121.9 ps (limit 80)
-     - route-8, ``make clock-report``
+     - 95.5 / 89.7 ps (limit 80)
+     - route-9, ``make clock-report``
    * - worst setup slack, ``func`` at SS
-     - -37.5 ps
-     - route-8, sign-off
+     - -38.9 ps
+     - route-9, sign-off
    * - worst hold slack, ``func`` at FF
-     - -10.1 ps
-     - route-8, sign-off
+     - -1.4 ps
+     - route-9, sign-off
    * - worst hold slack, ``scan_shift`` at FF
-     - -84.0 ps
-     - route-8, sign-off
+     - -17.3 ps
+     - route-9, sign-off
    * - workload power, TT
-     - 156.3 mW, macros included (an estimate from the abstract SRAM views)
-     - route-8, sign-off
+     - 146.1 mW, macros included (an estimate from the abstract SRAM views)
+     - route-9, sign-off
    * - static IR drop
-     - 2.63% VDD, 2.49% VSS (limit 3%, an estimate with the macro power of section Supplies and IR drop)
-     - route-8, sign-off
+     - 2.58% VDD, 2.14% VSS (limit 3%, an estimate with the macro power of section Supplies and IR drop)
+     - route-9, sign-off
    * - scan chains
      - 16 chains of 1,397 to 1,399 flops, 22,371 in all, one lockup latch each
-     - route-8, ``make handoff`` and ``make check-views``
+     - route-9, ``make handoff`` and ``make check-views``

@@ -432,8 +432,8 @@ same estimate gave 52.7 mV, 27 mV of it on the M7 straps between M8 and M6.
      - 11.5
 
 The estimated worst drop on VSS is 10.7 mV, and the average drop is 4.0 mV on VDD and 3.5 mV on VSS. On the
-routed layout sign-off read 18.4 mV (2.63%) on VDD, at ``u_header_store1``, and 17.4 mV (2.49%) on VSS in run
-route-8, and 3.38% and 3.08% in route-7, whose tree took about twice the clock power (58.0 against 30.4 mW
+routed layout sign-off read 18.1 mV (2.58%) on VDD and 15.0 mV (2.14%) on VSS in run route-9, 18.4 mV (2.63%)
+on VDD, at ``u_header_store1``, and 17.4 mV (2.49%) on VSS in route-8, and 3.38% and 3.08% in route-7, whose tree took about twice the clock power (58.0 against 30.4 mW
 in the workload at TT, ``make idle-power``).
 
 Timing budget
@@ -462,7 +462,8 @@ The flow repairs timing in four stages, each on the parasitics that it has at th
    * - after the tree
      - ``func``
      - placement estimate
-     - setup and hold
+     - setup and hold, with up to 35% of the cells added as buffers, since the two-corner session reads a
+       hold miss on the ``clk_ctl`` capture of ``ctl_phase`` that the repair cannot close
    * - shift hold, after the tree
      - ``scan_shift``
      - placement estimate
@@ -470,15 +471,17 @@ The flow repairs timing in four stages, each on the parasitics that it has at th
    * - global route
      - ``func``
      - global routes
-     - slew and capacitance at 80% of the limit, then hold
+     - slew and capacitance at 68% of the limit, then hold
    * - routed database
      - ``func``
      - own extraction
-     - setup by threshold-flavour swaps in place, so that no net is routed again
+     - setup by threshold-flavour swaps in place, so that no net is routed again, then the SLVT flavour for
+       the drivers of pins over the slew limit, taken back if hold at FF worsens
 
 In scan shift the functional inputs keep their hold checks against the mean ``clk_scan`` arrival, while the
-register file's registers see ``clk_scan`` about 80 ps after that mean at SS, behind the shift delay chain. The
-functional repairs never see these paths. Hold delay on the AXI4-Lite inputs would also lengthen their functional
+register file's registers saw ``clk_scan`` about 80 ps after that mean at SS in run route-8, behind a shift
+delay chain of five buffers. With four, and the divider on the root net, the misses left on these paths fell
+from 84.0 to 17.3 ps at FF (run route-9). The functional repairs never see these paths. Hold delay on the AXI4-Lite inputs would also lengthen their functional
 read paths, so the shift hold stage reads functional setup at SS before and after its repair and fails if the
 worst slack falls by more than 1 ps or the total by more than 5 ps. Without the protected nets, its repair on
 the tree database of run route-7 took functional setup from -36.8 to -88.3 ps and the stage failed. With them,
@@ -547,26 +550,26 @@ select from ``line_node``, from which no path leads to a context, and must fail.
      - run
    * - close decision and fill update in one cycle, node select included
      - setup at SS from ``line_select`` to the fill count gate enables (64 endpoints, all 32 contexts)
-     - 438.3 ps slack
+     - 432.7 ps slack
      - no violation
-     - route-8, ``make risk-paths``
+     - route-9, ``make risk-paths``
    * -
      - setup at SS from ``line_select`` to ``closed`` and ``filling`` (128 endpoints, all 32 contexts)
-     - 325.8 ps slack, the worst of the loop (``line_select[21]`` to ``filling[1]`` of context 21)
+     - 322.0 ps slack, the worst of the loop (``line_select[27]`` to ``filling[1]`` of context 27)
      - no violation
-     - route-8, ``make risk-paths``
+     - route-9, ``make risk-paths``
    * - back-to-back fragments to one node see the new count
      - bench ``order``: the eight ranks in turn send full halves to node 7 with no gap, and two one-line
        ``phase_last`` fragments go to each node with no gap and one cycle apart, every message checked
        against the reference model
      - ``tx_one_node_pct`` 100.0, bench passed
      - at least 85
-     - sign-off run of route-8
+     - sign-off run of route-9
    * - header line at most 9 cycles after the last line of a closing fragment, ``msg_out`` idle
      - bench ``latency``: closing fragments at an idle ``msg_out``, also after a write queue backlog
      - ``header_latency_cycles`` 7
      - 9 cycles
-     - sign-off run of route-8
+     - sign-off run of route-9
    * -
      - transmit staging cycle model, load c, 24, 32 and 48 contexts
      - 7 cycles with ``msg_out`` idle, 10 when the message ahead still holds ``msg_out``
@@ -574,19 +577,19 @@ select from ``line_node``, from which no path leads to a context, and must fail.
      - ``python3 model/cycle/staging_model.py --seed 1`` at commit 2e340a1
    * - regional gate enables meet the early clock at the gates
      - setup at SS, hold at SS and FF, four gates (table below)
-     - 371.4 ps worst setup slack, 195.7 ps worst hold slack
+     - 417.2 ps worst setup slack, 175.2 ps worst hold slack
      - no violation
-     - route-8, ``make risk-paths``
+     - route-9, ``make risk-paths``
    * - trunk and 512-bit bank buses on the thinned M7
      - reserved M7 tracks and routing on the final layout
      - 1,969 of 5,906 M7 tracks free, 0 router violations
      - every third track free
-     - route-8, ``make check-layout`` and sign-off
+     - route-9, ``make check-layout`` and sign-off
 
 The gate enable registers sit on the ungated branch, whose clock arrives late, while the gates take the early
-trunk clock. At SS the launch clock reaches the enable registers 454 to 475 ps after the edge at the port, and the
-capture clock reaches the gates 116 to 130 ps after it, so 325 to 360 ps of the cycle are gone before the
-enable leaves its register (route-8).
+trunk clock. At SS the launch clock reaches the enable registers 411 to 446 ps after the edge at the port, and the
+capture clock reaches the gates 118 to 129 ps after it, so 285 to 328 ps of the cycle are gone before the
+enable leaves its register (route-9).
 
 .. list-table::
    :header-rows: 1
@@ -599,28 +602,28 @@ enable leaves its register (route-8).
      - clock at register and gate, SS setup
    * - ``u_cg_tx_control``
      - ``enable_tx``
-     - 405.9 ps
-     - 373.6 ps
-     - 215.1 ps
-     - 457.7 ps, 129.5 ps
+     - 448.2 ps
+     - 337.5 ps
+     - 197.7 ps
+     - 414.0 ps, 129.3 ps
    * - ``u_cg_bank0``
      - ``enable_bank[0]``
-     - 453.9 ps
-     - 331.4 ps
-     - 195.7 ps
-     - 456.2 ps, 126.3 ps
+     - 493.7 ps
+     - 296.1 ps
+     - 175.2 ps
+     - 412.8 ps, 126.1 ps
    * - ``u_cg_bank1``
      - ``enable_bank[1]``
-     - 371.4 ps
-     - 407.3 ps
-     - 245.7 ps
-     - 454.5 ps, 117.9 ps
+     - 421.8 ps
+     - 360.6 ps
+     - 216.5 ps
+     - 411.0 ps, 119.3 ps
    * - ``u_cg_rx``
      - ``enable_rx``
-     - 398.0 ps
-     - 389.5 ps
-     - 223.3 ps
-     - 475.2 ps, 115.6 ps
+     - 417.2 ps
+     - 372.3 ps
+     - 209.3 ps
+     - 445.9 ps, 118.0 ps
 
 The timed paths hold no macro, so no figure here rests on the abstract SRAM views. The paths were timed in mode
-``func`` only, at SS and FF and not at TT, on the routed database of route-8 with sign-off's parasitics.
+``func`` only, at SS and FF and not at TT, on the routed database of route-9 with sign-off's parasitics.

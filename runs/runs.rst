@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. ``runs/signoff.csv`` is generated: the sign-off command
-writes it with ``--record`` (last from run route-8), and it is not edited by hand. Setup figures are at SS with 5% derates and the
+writes it with ``--record`` (last from run route-9), and it is not edited by hand. Setup figures are at SS with 5% derates and the
 uncertainty in, hold at FF. Placed figures use ideal clocks and estimated wires. Area is the standard-cell area
 with macros, in um2.
 
@@ -169,3 +169,13 @@ with macros, in um2.
      - 0 (router); 0 (deck)
      - 16,114 (cells only, sign-off)
      - route-8
+   * - route-9
+     - 3893688
+     - ``make signoff`` from a clean checkout (synthesis to placement at b8cd82d, same content): tree, shift hold, routing, ECO, GDS, full sign-off, own checks
+     - -39
+     - -366
+     - -17 (``scan_shift`` at FF); -1 in ``func`` at FF
+     - 0
+     - 0 (router); 0 (deck)
+     - 15,530 (cells only, sign-off)
+     - route-9

@@ -7,62 +7,62 @@ of per-rank slots. On receive it splits arriving messages back into per-rank lin
 AXI4-Lite register file on the divided clock, full scan and a planned clock trunk with four regional gates. It is
 implemented flat as one level, `alnus_agg`.
 
-![Routed layout, run route-8](runs/route-8.png)
+![Routed layout, run route-9](runs/route-9.png)
 
-Routed layout of run route-8: macros grey, flops colored by the regional gate that clocks them (orange transmit
+Routed layout of run route-9: macros grey, flops colored by the regional gate that clocks them (orange transmit
 control, green bank group 0, teal bank group 1, purple receive, red ungated, blue `clk_ctl`).
 
 ## Targets and results
 
-Release 1.0 is commit eff1366. Its flow scripts are those of commit 091d98d, which route-8 ran, and the commits
-after it change documents and records only. It is released from route-8's database without sign-off, with the
-open items of `signoff/pending` (release notes).
+Release 1.1 is the commit that added the run record route-9. Its flow scripts are those of commit 3893688, which route-9 ran, and the
+commits after it change documents and records only. It is released from route-9's database without sign-off,
+with the open items of `signoff/pending` (release notes). Release 1.0 was commit eff1366, from route-8's
+database.
 
-The design is not signed off. The latest full sign-off run (route-8, `make signoff` of the scripts of commit
-091d98d) passed 24 checks and ended SIGNOFF FAIL: setup and hold (`slack`) stayed open, the slew of seven
-scan-enable pins (`electrical`) failed, and the `ir` and `goals` rows of the earlier pending file failed only
-because nothing under them failed any more. `signoff/pending` now holds `slack` and `electrical`; every other
-class of sign-off passes, IR drop, port skew and the outline goal included. The clock report misses insertion,
-the divider path and skew at SS. The idle ratio passes (10.83%, from 15.61% in route-7). Route-8 kept synthesis,
-floorplan and placement from route-7, a `make signoff` of commit 8678e87 from a clean checkout, because their
-inputs are unchanged in content. The RTL was frozen at commit 7b46680; the change after it, with its reason, is
-in the specification's section "RTL freeze". Each figure names the run that made it (records in `runs/`); bench
-figures are from the sign-off run of route-8.
+The design is not signed off. Route-9 is `make signoff` in a clean checkout: synthesis to placement ran at
+commit b8cd82d, whose tree stage then stopped on the hold repair's buffer cap, and the same checkout, brought to
+commit 3893688, ran every stage from the tree on (the stage stamps kept synthesis to placement, whose inputs
+had not changed in content). Its sign-off run passed 25 checks and ended
+"SIGNOFF OPEN alnus_agg (not signed off): 25 passed; open: slack, electrical": setup, hold (`slack`) and the
+slew of 26 scan-enable pins (`electrical`) stay open, and every other class passes, IR drop, port skew and
+the outline goal included. The clock report now meets the divider path and the gate spread, and misses
+insertion and skew at SS. The RTL was frozen at commit 7b46680; the change after it, with its reason, is in
+the specification's section "RTL freeze". Each figure names the run that made it (records in `runs/`); bench
+figures are from the sign-off run of route-9.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, both modes, sign-off | no violation | -37.5 ps in `func` (25 endpoints, enables of fine gate copies), after the ECO's 105 threshold swaps; -101.8 ps in route-7 | route-8 |
-| hold at SS, TT and FF, both modes, sign-off | no violation | `func`: -10.1 ps at FF (2 endpoints); `scan_shift`: -93.4 ps at SS, -84.0 ps at FF (67 endpoints, AXI4-Lite inputs into the register file) | route-8 |
+| setup at SS, both modes, sign-off | no violation | -38.9 ps in `func` (17 endpoints, enables of fine gate copies), after the ECO's 84 threshold swaps; -37.5 ps in route-8 | route-9 |
+| hold at SS, TT and FF, both modes, sign-off | no violation | `func`: -1.4 ps at FF (2 endpoints); `scan_shift`: -11.7 ps at SS, -17.3 ps at FF (18 and 24 endpoints, AXI4-Lite inputs and `scan_in[1]` into the register file); -93.4 ps in route-8 | route-9 |
 | transmit throughput, sustained workload | at least 85 lines per 100 cycles | 93.8 (92.7 at 24 contexts, 97.0 at 48) | bench `test=workload`, `make bench-sizes` |
 | receive throughput, sustained workload | at least 85 lines per 100 cycles | 100.0 | bench `test=workload` |
 | header latency at an idle `msg_out` | at most 9 cycles | 7 | bench `test=latency` |
 | even nodes only, one node only | at least 85 lines per 100 cycles | 100.0, 100.0 | bench `test=order` |
-| insertion delay to every `clk_core` sink, at SS | 350 ps | 484.9 ps (400.1 at TT, 358.2 at FF); best so far 433.6 ps in route-5 | route-8, `make clock-report` |
-| insertion through the divider, at SS | 420 ps | 485.0 ps (325.4 at FF); 417.2 ps in route-5 | route-8, `make clock-report` |
-| skew across `clk_core` with macro clock pins | 80 ps | 136.2 ps at SS (125.4 at TT, 121.9 at FF); best so far 91.1 ps in route-5 | route-8, `make clock-report` |
-| spread of the trunk at the four regional gates | 20 ps | 15.7 ps at SS, 13.9 at FF | route-8, `make clock-report` |
-| port registers from the mean arrival, clock pin slew, sign-off | 47 ps, 60 ps at TT | pass | route-8, sign-off `clocks` |
-| signal slew, capacitance and fanout, sign-off | 320 ps | 7 pins over, worst 333.1 ps (scan-enable buffer inputs) | route-8, sign-off `electrical` |
-| idle standard-cell power over workload | at most 15% | 10.83% at TT on the routed SPEF (clock 5.74 of 7.03 mW idle; 15.61% in route-7, whose tree had about 3,600 more balance buffers); macro power, an estimate from the abstract SRAM views, left out | route-8, `make idle-power` |
-| static IR drop, sign-off | at most 3% per rail | 2.63% VDD, 2.49% VSS (estimate: macro power from the specification on the abstract views) | route-8 |
-| SLVT share of instances | at most 35% | 13.2% (12,191 of 92,430) | route-8, `make check-layout` |
-| outline and utilization | 2.5:1, 54% at the start, die at most 57,154 um2 (frozen 378.0 x 151.2 um) | 378.0 x 151.2 um (57,154 um2), 55.8% placed, 62.4% routed | route-8, `make check-floorplan`, `make check-layout` |
-| every third M7 track free, no signal above M7 | reserved across the block | 1,969 of 5,906 tracks free; none above M7 | route-8, `make check-layout` |
-| routing and decks, sign-off | no violation | 0 router violations, no deck marker outside the stock classes, LVS by tracing passes | route-8 |
-| RTL against netlist, sign-off | proved | passes | route-8, sign-off `rtl` |
-| size | about 50,000 placed instances, 24 to 48 contexts | 61,206 cells in the synthesized netlist, 92,430 placed cells after the tree and repair, at 32 contexts | route-8 |
+| insertion delay to every `clk_core` sink, at SS | 350 ps | 414.1 ps (341.2 at TT, 305.5 at FF); 484.9 ps in route-8 | route-9, `make clock-report` |
+| insertion through the divider, at SS | 420 ps | 371.0 ps (243.4 at FF): pass | route-9, `make clock-report` |
+| skew across `clk_core` with macro clock pins | 80 ps | 95.5 ps at SS (89.9 at TT, 89.7 at FF); 136.2 ps in route-8 | route-9, `make clock-report` |
+| spread of the trunk at the four regional gates | 20 ps | 12.7 ps at SS, 11.1 at FF | route-9, `make clock-report` |
+| port registers from the mean arrival, clock pin slew, sign-off | 47 ps, 60 ps at TT | pass | route-9, sign-off `clocks` |
+| signal slew, capacitance and fanout, sign-off | 320 ps | 26 pins over, worst 346.8 ps (scan-enable nets of the message output buffer and the gate copies) | route-9, sign-off `electrical` |
+| idle standard-cell power over workload | at most 15% | 9.88% at TT on the routed SPEF (5.39 of 54.54 mW, clock 4.08 mW idle; 10.83% in route-8, with 30.38 mW in the workload, a rise whose cause was not traced); macro power, an estimate from the abstract SRAM views, left out | route-9, `make idle-power` |
+| static IR drop, sign-off | at most 3% per rail | 2.58% VDD (18.1 mV), 2.14% VSS (15.0 mV) (estimate: macro power from the specification on the abstract views) | route-9 |
+| SLVT share of instances | at most 35% | 10.6% (9,431 of 88,606) | route-9, `make check-layout` |
+| outline and utilization | 2.5:1, 54% at the start, die at most 57,154 um2 (frozen 378.0 x 151.2 um) | 378.0 x 151.2 um (57,154 um2), 55.8% placed, 61.3% routed | route-9, `make check-floorplan`, `make check-layout` |
+| every third M7 track free, no signal above M7 | reserved across the block | 1,969 of 5,906 tracks free; none above M7 | route-9, `make check-layout` |
+| routing and decks, sign-off | no violation | 0 router violations, no deck marker outside the stock classes, LVS by tracing passes | route-9 |
+| RTL against netlist, sign-off | proved | passes | route-9, sign-off `rtl` |
+| size | about 50,000 placed instances, 24 to 48 contexts | 61,206 cells in the synthesized netlist, 88,606 placed cells after the tree and repair, at 32 contexts | route-9 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.5% and 99.5% | sign-off `coverage`, in CI |
-| scan shift through every chain | every chain | 16 chains of 1,398 or 1,399 flops, no wrong bit, on the routed netlist | route-8, `make scan-shift` |
+| scan shift through every chain | every chain | 16 chains of 1,398 or 1,399 flops, no wrong bit, on the routed netlist | route-9, `make scan-shift` |
 | no unknown control output after reset | four-state run | none | `make four-state` |
 
-Route-8's tree, shift hold stage and routed-database ECO are described in the specification's section "Timing
-closure" and in records tree-2 and route-8. Its own checks ran after the sign-off run on its database:
-`clock-report` failed (insertion, the divider path and skew at SS), while `check-layout`, `check-floorplan`,
-`scan-shift`, `four-state`, `idle-power`, `handoff`, `check-views` and `risk-paths` passed. The release run
-(`signoff run signoff/alnus_agg.toml --release`) on route-8's database ends
-"SIGNOFF FAIL alnus_agg (not signed off): 27 passed; failed: slack, electrical", since the release bars
-admit no open item.
+Route-9's tree and the ECO's slew step are described in the specification's section "Timing closure" and in
+record route-9. Its own checks ran after the sign-off run on its database: `clock-report` failed (insertion and
+skew at SS), while `check-layout`, `check-floorplan`, `scan-shift`, `four-state`, `idle-power`, `handoff`,
+`check-views` and `risk-paths` passed. The release run
+(`signoff run signoff/alnus_agg.toml --release`) on route-9's database ends
+with the verdict that the release notes give, since the release bars admit no open item.
 
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
 spread (`make clock-report`, `make clock-table`), free M7 tracks, top layer, SLVT share, outline and
