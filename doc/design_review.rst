@@ -76,10 +76,11 @@ which nothing was run. Bench runs are named by their ``+test`` argument.
    * - DR-10
      - A divider on a balanced leaf brings ``clk_ctl`` sinks to about 545 ps against 420.
      - serious
-     - The divider is clocked from the trunk hub, its clock pin left out of the skew figure.
+     - The divider is clocked from the root net ahead of the hub buffer (from the trunk hub up to run
+       route-8), its clock pin left out of the skew figure.
      - ``make clock-report`` at every corner (run route-1: 620 ps through the divider at SS and 407 ps at FF,
-       with 29 clock nets unextracted; run route-2: 420.0 ps at SS, a fail at the limit, and 277.4 ps at FF); run
-       cts-stock-1 showed the fault with the stock tree
+       with 29 clock nets unextracted; run route-2: 420.0 ps at SS, a fail at the limit, and 277.4 ps at FF; run
+       route-9: 371.0 ps at SS, a pass); run cts-stock-1 showed the fault with the stock tree
    * - DR-11
      - Root multiplexer, regional ICG and a fine ICG reach about 415 ps of insertion against 350; ungated
        handshake registers beside gated data registers sit about 70 ps apart.
@@ -88,7 +89,8 @@ which nothing was run. Bench runs are named by their ``+test`` argument.
        register of a stream buffer behind one gate level.
      - ``make clock-report`` and sign-off ``clocks`` (run route-1: insertion 754 ps at SS against 350, gate
        spread 11 ps, port registers up to 56 ps from the mean against 47; run route-2: insertion 554.8 ps,
-       skew 195.8 ps, gate spread 12.8 ps, port registers up to 129.3 ps from the mean); not met
+       skew 195.8 ps, gate spread 12.8 ps, port registers up to 129.3 ps from the mean; run route-9: insertion
+       414.1 ps and skew 95.5 ps at SS, gate spread 12.7 ps, port registers within the window); not met
    * - DR-12
      - A path between regions loses the skew and the unshared-clock derate, about 760 ps of 870, and about 470 ps
        after a macro read.

@@ -12,13 +12,13 @@ ports, an AXI4-Lite register file on the divided clock and full scan in 16 chain
    * - field
      - value
    * - release commit
-     - the commit that added the run record route-9
+     - 2de3ff3, which added the run record route-9
    * - flow run behind every figure
      - route-9, ``make signoff`` in a clean checkout with the flow scripts of commit 3893688, which later
        commits leave unchanged
    * - sign-off verdict
-     - the last line of ``signoff run signoff/alnus_agg.toml --release`` on route-9's
-       database; the release bars admit no open item
+     - ``SIGNOFF FAIL alnus_agg (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults``, the last line of ``signoff run signoff/alnus_agg.toml --release`` on
+       route-9's database; the release bars admit no open item
 
 Contents
 --------

@@ -184,6 +184,15 @@ fell from 156.3 to 146.1 mW; the cause of the rise was not traced, and the extra
 ``check-floorplan``, ``handoff`` and ``check-views`` (2,244 signal pins in the LEF, 2,246 pins in every model,
 16 chains as in the netlist) passed.
 
+Release run
+-----------
+
+``signoff run signoff/alnus_agg.toml --release`` of commit 2de3ff3 on route-9's database, with the pending file
+of ``slack``, ``electrical`` and ``clock-report``, read every class as the full run did and compared
+``runs/signoff.csv`` (24 figures)::
+
+    SIGNOFF FAIL alnus_agg (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Open after route-9: setup at the gate-copy enables (fewer logic levels from ``line_rank``, or a register stage
 ahead of the copies), the scan-enable nets of the stream buffers (a scan-enable tree built at placement with a
 fanout and length bound), shift hold into the register file, and insertion and skew below the regional gates.

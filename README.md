@@ -14,7 +14,7 @@ control, green bank group 0, teal bank group 1, purple receive, red ungated, blu
 
 ## Targets and results
 
-Release 1.1 is the commit that added the run record route-9. Its flow scripts are those of commit 3893688, which route-9 ran, and the
+Release 1.1 is commit 2de3ff3, which added the run record route-9. Its flow scripts are those of commit 3893688, which route-9 ran, and the
 commits after it change documents and records only. It is released from route-9's database without sign-off,
 with the open items of `signoff/pending` (release notes). Release 1.0 was commit eff1366, from route-8's
 database.
@@ -61,8 +61,8 @@ Route-9's tree and the ECO's slew step are described in the specification's sect
 record route-9. Its own checks ran after the sign-off run on its database: `clock-report` failed (insertion and
 skew at SS), while `check-layout`, `check-floorplan`, `scan-shift`, `four-state`, `idle-power`, `handoff`,
 `check-views` and `risk-paths` passed. The release run
-(`signoff run signoff/alnus_agg.toml --release`) on route-9's database ends
-with the verdict that the release notes give, since the release bars admit no open item.
+(`signoff run signoff/alnus_agg.toml --release`) of commit 2de3ff3 on route-9's database ends
+"SIGNOFF FAIL alnus_agg (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults", since the release bars admit no open item.
 
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
 spread (`make clock-report`, `make clock-table`), free M7 tracks, top layer, SLVT share, outline and
