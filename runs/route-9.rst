@@ -138,7 +138,17 @@ Sign-off
      - pass
 
 The 17 setup misses are all enables of fine gate copies (of the fragment input buffer's head and body gates,
-and of gate ``_94132_``), launched by the classifier's ``line_rank[2]``. On the global-route estimate a second group appeared, the register file's event
+and of gate ``_94132_``), launched by the classifier's ``line_rank[2]``. On the worst path the register is
+clocked at 361.0 ps and the copy at 211.2 ps, one level above its leaves on the ungated branch, so 150 ps of
+the cycle are gone before the enable leaves its register. The enable then takes 780 ps through 16 cells:
+``line_rank[2]`` drives 47 loads through one BUFx16f, an OA22 takes 116 ps, and three OR4 levels follow::
+
+    0.3610 ^ u_tx_classifier.line_rank[2]$_SDFFCE_PP0P_/CLK (SDFHx4_ASAP7_75t_SL)
+    0.4623 v place8753/Y (BUFx16f_ASAP7_75t_SL)        fanout 47
+    0.5781 v _56668_/Y (OA22x2_ASAP7_75t_SL)
+    1.1418 v u_frag_in_buffer.g_body_gate[0].u_body_gate.u_icg_copy_5/ENA (ICGx5_ASAP7_75t_SL)
+    1.1522 ^ u_frag_in_buffer.g_body_gate[0].u_body_gate.u_icg_copy_5/CLK (ICGx5_ASAP7_75t_SL)
+   -0.0389   slack (VIOLATED) On the global-route estimate a second group appeared, the register file's event
 counters (``u_rx_splitter.event_slot_error`` to ``u_regfile.counter_copy[7][31]``, -69.3 ps), whose event crosses
 the die from the receive splitter to the west edge through four repeaters and then a 32-bit increment; the
 routed ECO left them met. Hold in shift fell with the shorter shift chain; the AXI4-Lite address and write data
