@@ -97,24 +97,12 @@ figures "after threshold swaps"
 # slew: the driver of every pin over its limit goes to the SLVT flavour in place, since
 # detailed routing is not run again here (route-8: seven pins up to 333 ps against 320, on
 # a 122 um scan-enable net of 17 loads and a 102 um net from an x1 scan flop)
+source [file join [file dirname [info script]] eco_slew_report.tcl]
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[string trim $line] eq "" || [regexp {^(max slew|Pin +Limit +Slew +Slack|-+)$} [string trim $line]]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
-      error "eco: slew report line not read: $line"
-    }
-    lappend pins $pin
-  }
-  if {[llength $pins] != [sta::max_slew_violation_count]} {
-    error "eco: [llength $pins] slew violations read, [sta::max_slew_violation_count] counted"
-  }
-  return $pins
+  return [slew_report_pins $text [sta::max_slew_violation_count]]
 }
 
 proc slew_driver {block pin} {

@@ -4,7 +4,7 @@ CI_PLACED = $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci ci-signoff ci-verify ci-checks-fail
 
-ci: ci-signoff ci-flow ci-early ci-verify ci-checks-fail
+ci: ci-signoff ci-flow ci-early ci-verify ci-checks-fail ci-eco-report
 	@echo "CI PASS"
 
 # bench, coverage and mutants on the RTL; the goals wait for the full run, since the
@@ -24,3 +24,9 @@ ci-checks-fail: ci-flow
 	    echo "$$check passed, but it must fail"; exit 1; \
 	  else echo "$$check failed as it must"; fi; \
 	done
+
+# the ECO stage's slew report reader on a good report and on damaged ones, which it must
+# refuse (the test exits non-zero if the reader accepts one)
+.PHONY: ci-eco-report
+ci-eco-report:
+	tclsh tests/cases/eco_slew_report_test.tcl
