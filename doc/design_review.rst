@@ -4,7 +4,8 @@ Alnus-AGG design review
 The plan was reviewed before design work by readers who had no part in it and got only the requirements and the
 plan. Each row gives the failing case they worked through, its severity, the fix now in the specification, and the
 test or run that covers it. Rows R-01 to R-06 come from a second reading of the plan and the requirements, in
-which nothing was run. Bench runs are named by their ``+test`` argument.
+which nothing was run. Bench runs are named by their ``+test`` argument. Figures of run route-9 are also
+those of route-10, which rebuilt route-9's routed database byte for byte from an empty build.
 
 .. list-table::
    :header-rows: 1

@@ -6,9 +6,10 @@ document gives the NIC's physical and logic designers what they need to place, c
 the macro. Ports and registers are defined in the Alnus-AGG interface document, and the design behind them in
 the Alnus-AGG specification.
 
-The block is not signed off. The views described here are built from the routed database of run route-9, the
-database of release 1.1, whose open items are listed in the release notes. Every figure that a run produced
-stands in the table of section Figures, marked with its run.
+The block is not signed off. The views described here are built from the routed database of release 1.2, which
+run route-10 rebuilt from an empty build byte for byte equal to the database of run route-9; the open items are
+listed in the release notes. Every figure that a run produced stands in the table of section Figures, marked
+with its run; a figure marked route-9 is route-10's as well.
 
 Views
 -----

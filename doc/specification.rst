@@ -528,7 +528,8 @@ Risk items
 
 Four parts of the design carry most of the risk: the one-cycle close loop of a context, the header latency at
 an idle ``msg_out``, the regional gate enables against the early clock at the gates, and the sharing of the
-thinned M7 between the trunk and the bank buses. The figures that hold them are below.
+thinned M7 between the trunk and the bank buses. The figures that hold them are below. Run route-10, the run
+of release 1.2, rebuilt route-9's routed database byte for byte, so the figures of route-9 here are route-10's.
 
 ``make risk-paths`` times the close loop and the gate enables on a routed database (``RISK_ODB``) with the
 parasitics that sign-off extracted for it (``RISK_SPEF_DIR``), in mode ``func``, one corner a session. The close

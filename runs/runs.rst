@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. ``runs/signoff.csv`` is generated: the sign-off command
-writes it with ``--record`` (last from run route-9), and it is not edited by hand. Setup figures are at SS with 5% derates and the
+writes it with ``--record`` (last from run route-10, which left it as route-9 wrote it), and it is not edited by hand. Setup figures are at SS with 5% derates and the
 uncertainty in, hold at FF. Placed figures use ideal clocks and estimated wires. Area is the standard-cell area
 with macros, in um2.
 
@@ -179,3 +179,13 @@ with macros, in um2.
      - 0 (router); 0 (deck)
      - 15,530 (cells only, sign-off)
      - route-9
+   * - route-10
+     - 95ef417
+     - ``make signoff`` in one run from an empty build (fresh clone): synthesis to GDS, full sign-off, own checks; final database byte for byte route-9's
+     - -39
+     - -366
+     - -17 (``scan_shift`` at FF); -1 in ``func`` at FF
+     - 0
+     - 0 (router); 0 (deck)
+     - 15,530 (cells only, sign-off)
+     - route-10
