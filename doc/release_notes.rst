@@ -13,7 +13,7 @@ uninterrupted ``make signoff`` in a clean checkout.
    * - field
      - value
    * - release commit
-     - the commit that added the run record route-10
+     - 6f6fca8, which added the run record route-10
    * - flow run behind every figure
      - route-10, ``make signoff NUM_CORES=10 SIGNOFF_ARGS=--record`` in a fresh clone of commit 95ef417 with an
        empty ``build/``, from synthesis to the project's checks in one run; the later commits of the release

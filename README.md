@@ -14,7 +14,7 @@ control, green bank group 0, teal bank group 1, purple receive, red ungated, blu
 
 ## Targets and results
 
-Release 1.2 is the commit that added the run record route-10. Route-10 is
+Release 1.2 is commit 6f6fca8, which added the run record route-10. Route-10 is
 `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` in a fresh clone of commit 95ef417 with an empty `build/`,
 run once from synthesis to the project's own checks; the commits after 95ef417 that the release includes
 change documents and records only. It rebuilt route-9's final database byte for byte, so the picture above,
