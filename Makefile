@@ -127,6 +127,29 @@ $(RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco
 	[ -e $(RESULTS)/5_4_eco.ok ] || { echo "eco: failed"; exit 1; }
 	cp $< $<.done
 
+# routed-database ECO with detailed routing (flow/eco_route.tcl): not part of make signoff
+# yet; it reads 5_route.odb as it stands and writes 5_5_eco_route.odb (trial eco-1)
+.PHONY: eco-route
+eco-route:
+	[ -e $(RESULTS)/5_route.odb ] || { echo "eco route: no routed database"; exit 1; }
+	rm -f $(RESULTS)/5_5_eco_route.ok $(RESULTS)/5_5_eco_route.shift $(RESULTS)/5_5_eco_route.spef $(RESULTS)/5_5_eco_route_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_shift_slow ECO_ROUTE_STEP=shift CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_shift_fast ECO_ROUTE_STEP=shift CORNERS=fast
+	[ -e $(RESULTS)/5_5_eco_route.shift ] || { echo "eco route: the shift session failed"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_edit ECO_ROUTE_STEP=edit
+	[ -e $(RESULTS)/5_5_eco_route_grt.odb ] || { echo "eco route: the edit session failed"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_detail ECO_ROUTE_STEP=detail
+	[ -e $(RESULTS)/5_5_eco_route.ok ] || { echo "eco route: failed"; exit 1; }
+
+# the ECO's database in place of 5_route.odb (kept as 5_route_vt.odb), then the final report
+# and GDS from it, for sign-off on the ECO (trial eco-1)
+.PHONY: eco-route-final
+eco-route-final:
+	[ -e $(RESULTS)/5_5_eco_route.ok ] || { echo "eco route: no finished ECO database"; exit 1; }
+	[ -e $(RESULTS)/5_route_vt.odb ] || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_vt.odb
+	cp $(RESULTS)/5_5_eco_route.odb $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
 $(RESULTS)/6_final.odb: $(FLOW_STAMPS)/final
 	rm -f $<.done
 	$(ORFS) do-finish

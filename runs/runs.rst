@@ -189,3 +189,23 @@ with macros, in um2.
      - 0 (router); 0 (deck)
      - 15,530 (cells only, sign-off)
      - route-10
+   * - eco-1
+     - 95ef417 with ``flow/eco_route.tcl`` (trial)
+     - ECO with a whole detailed route on route-10's routed database (after its threshold swaps), final report, GDS, full sign-off
+     - -39
+     - -409
+     - met in both modes at every corner
+     - --
+     - 0 (router)
+     - --
+     - eco-1
+   * - sh-1
+     - 95ef417 with ``flow/icg_liberty.tcl`` in the shift hold stage (trial)
+     - the shift hold stage alone on route-9's tree database, stopped by its own functional setup check
+     - -64 (placement estimate, before the stage)
+     - -2,330 (after its repair)
+     - -42 (``scan_shift``, placement estimate, before its 2,837 buffers)
+     - --
+     - --
+     - --
+     - eco-1

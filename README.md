@@ -63,6 +63,19 @@ and `risk-paths` passed. The release run (`signoff run signoff/alnus_agg.toml --
 database ends
 "SIGNOFF FAIL alnus_agg (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults", since the release bars admit no open item.
 
+### After release 1.2
+
+Trial eco-1 (record eco-1) ran an ECO with detailed routing on route-10's routed database, outside `make
+signoff`: `make eco-route` (setup, slew, functional hold and shift-mode hold repairs on the extracted
+parasitics, then the whole block routed again from its global routes) and `make eco-route-final`. Its
+`scan_shift` sessions read the kit's Liberty without the condition on the ICG clock arcs
+(`flow/icg_liberty.tcl`), as sign-off does; with the stock Liberty, OpenSTA leaves every register behind a clock
+gate unclocked in shift, which is why the flow's shift hold stage never saw the register file's misses. Its
+sign-off run met hold in both modes at every corner (worst +3.5 ps), left setup at -38.8 ps (the same gate-copy
+enables, the edit session's +5.1 ps after six pin swaps did not hold once routed) and 11 pins over the slew
+limit at SS (26 in route-10), and passed `lvs`, `equiv`, `rtl`, `drc`, `routing` and `ir`; `record` failed only
+because its hold figure is not route-10's. These scripts are committed after the release and are not yet part of `make signoff`.
+
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
 spread (`make clock-report`, `make clock-table`), free M7 tracks, top layer, SLVT share, outline and
 utilization (`make check-layout`, `make check-floorplan`), scan shift (`make scan-shift`), the idle ratio
