@@ -104,3 +104,15 @@ added 2,837 hold buffers, and its own check then stopped it: functional setup at
 -63.9 ps (total -2,310.9 ps) to -64.0 ps (total -2,329.8 ps), past the 5 ps of total that the check allows.
 Sign-off after routing finds 24 shift-mode misses, so most of the 3,666 are the estimate's. The change is not
 in the flow: shift hold belongs on the routed database, where eco-1 met it with 44 delay cells.
+
+Checks of the scripts
+---------------------
+
+``flow/icg_liberty.tcl`` stops when a sequential library has no ICG clock arc condition to take off; it was
+seen to stop on a copy from which the conditions had already been taken. The edit session stops when a cell
+was removed: its first try stopped so, with 123,813 cells counted as removed, since the fillers had been taken
+out after the cells were listed (the list is now made after ``remove_fillers``). The detail session's checks
+that every net is wired and that the router left no violation passed in the third try and were not seen to fail
+on a bad input; neither was the ``make eco-route`` target run as a whole, since the trial ran its sessions one
+by one (the shift sessions once more with the stock Liberty before the fix, and the edit and detail sessions
+three times).
