@@ -11,7 +11,9 @@ hold stage 21, global routing 31, detailed routing 35 (peak 20.0 GB, 0 violation
 database 3, final report and GDS 5, sign-off 34, and the project's checks about 40.
 
 The run repeats route-9 exactly. The final database is byte for byte the file of route-9 (``cmp`` of both
-``6_final.odb``), so the layout picture of route-9 is also route-10's. The tree stage added the same 15,841
+``6_final.odb``), and so are the tree databases before and after the shift hold stage (``4_1_cts.odb``,
+``4_cts.odb``) and the routed database after the ECO (``5_route.odb``); the layout picture of route-9 is also
+route-10's. The tree stage added the same 15,841
 hold buffers, global routing the same 405 slew buffers and 721 hold buffers, and the ECO read the same figures::
 
     eco: routed, setup at the slow corner -58.0 ps (total -1082.2 ps), hold at the fast corner -1.4 ps (total -2.1 ps)
