@@ -126,7 +126,10 @@ address ``node * HALF_LINES + line`` is formed in cycle 3 from it.
 
 An age scanner visits one context per cycle. It closes a filling half whose age stamp is ``AGE_LIMIT`` or more
 ticks old, where the ungated timebase ticks every 16 cycles. When the visited half takes a line in the same cycle,
-it closes after that line. A line close and an age close of different contexts may enter one flush queue in the
+it closes after that line. The timebase and the stamps are 9 bits wide, and the scanner marks a half overdue when
+it finds it 256 ticks old. An overdue half reads older than any limit, so its age saturates instead of wrapping.
+A filling half that is not yet overdue keeps the transmit control gate open, also while ``AGE_LIMIT`` is 0, so
+that the scanner marks it before the stamp difference can wrap. A line close and an age close of different contexts may enter one flush queue in the
 same cycle, so each flush queue takes two entries a cycle.
 
 A half is free again once the message builder has taken its header. Its line count, presence bits and
@@ -250,7 +253,7 @@ Regional gates
    * - ``u_cg_tx_control``
      - classifier, aggregation control, message builder, header store
      - ``frag_in_tvalid`` at the pin, a line in the ``frag_in`` buffer or the transmit pipeline, a closed half or
-       message, or an open half while ``AGE_LIMIT`` is not zero
+       message, an open half while ``AGE_LIMIT`` is not zero, or an open half that is not yet overdue
    * - ``u_cg_bank0``, ``u_cg_bank1``
      - the group's macros, its write queue, port arbiter and channel registers
      - a line in the classify or stage register, a queued write, or a flush of the group

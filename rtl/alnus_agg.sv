@@ -75,7 +75,7 @@ module alnus_agg #(
   // control registers
   logic [5:0] node_id;
   logic [7:0] age_limit;
-  logic [7:0] age_time;
+  logic [8:0] age_time;
 
   // frag_in buffer to classifier
   logic frag_valid;

@@ -12,8 +12,9 @@ module alnus_agg_context #(
   // age scanner and builder
   input visit_select,
   input visit_expired,
+  input visit_overdue,
   input [1:0] half_taken,
-  input [7:0] age_time,
+  input [8:0] age_time,
   // decision and stage register inputs
   output hold,
   output [1:0] write_half,
@@ -24,7 +25,8 @@ module alnus_agg_context #(
   output line_generation,
   // half state for the scanner and the flush queue heads
   output logic [1:0] filling,
-  output logic [7:0] age_stamp,
+  output logic [8:0] age_stamp,
+  output logic age_overdue,
   output logic [1:0] waiting,
   output logic [1:0] generation,
   output logic [1:0][3:0] fill_count,
@@ -138,9 +140,20 @@ module alnus_agg_context #(
   end
 
   // age of the filling half
+  // The stamp difference wraps at 512 ticks, so the scanner marks the half overdue once it is
+  // 256 ticks old. Its age then reads as saturated, also after the regional gate was closed.
   always_ff @(posedge clk) begin
     if (|open_half) begin
       age_stamp <= age_time;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|open_half) begin
+      age_overdue <= 1'b0;
+    end
+    else if (visit_select & visit_overdue) begin
+      age_overdue <= 1'b1;
     end
   end
 

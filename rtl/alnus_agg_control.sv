@@ -15,7 +15,7 @@ module alnus_agg_control #(
   output hold,
   // write queues, timebase and builder
   input [1:0][QUEUE_LINES-1:0] queue_level,
-  input [7:0] age_time,
+  input [8:0] age_time,
   input [7:0] age_limit,
   input [1:0] taken,
   // stage register
@@ -52,7 +52,8 @@ module alnus_agg_control #(
   logic [CONTEXTS-1:0][3:0] context_offset;
   logic [CONTEXTS-1:0] context_generation;
   logic [CONTEXTS-1:0][1:0] context_filling;
-  logic [CONTEXTS-1:0][7:0] context_stamp;
+  logic [CONTEXTS-1:0][8:0] context_stamp;
+  logic [CONTEXTS-1:0] context_overdue;
   logic [1:0][CONTEXTS-1:0] waiting_by_group;
   logic [1:0][CONTEXTS-1:0] generation_by_group;
   logic [1:0][CONTEXTS-1:0][3:0] count_by_group;
@@ -73,14 +74,17 @@ module alnus_agg_control #(
   // age scanner
   logic [CONTEXTS-1:0] age_visit;
   logic [5:0] age_visit_index;
-  logic [7:0] visit_stamp;
+  logic [8:0] visit_stamp;
+  logic visit_was_overdue;
   logic [1:0] visit_filling;
   logic visit_selected;
   logic any_filling;
-  logic [7:0] visit_age;
+  logic any_young;
+  logic [8:0] visit_age;
+  logic visit_overdue;
   logic visit_expired;
   logic age_enabled;
-  logic [7:0] timebase;
+  logic [8:0] timebase;
   logic [7:0] limit;
   logic limit_set;
   logic [1:0] age_closed;
@@ -136,6 +140,7 @@ module alnus_agg_control #(
       .last_open_group(last_open_group),
       .visit_select(age_visit[index]),
       .visit_expired(visit_expired),
+      .visit_overdue(visit_overdue),
       .half_taken(context_taken[index]),
       .age_time(timebase),
       .hold(context_hold[index]),
@@ -147,6 +152,7 @@ module alnus_agg_control #(
       .line_generation(context_generation[index]),
       .filling(context_filling[index]),
       .age_stamp(context_stamp[index]),
+      .age_overdue(context_overdue[index]),
       .waiting({waiting_by_group[1][index], waiting_by_group[0][index]}),
       .generation({generation_by_group[1][index], generation_by_group[0][index]}),
       .fill_count({count_by_group[1][index], count_by_group[0][index]}),
@@ -176,15 +182,19 @@ module alnus_agg_control #(
 
   // age scanner
   always_comb begin
-    visit_stamp = 8'd0;
+    visit_stamp = 9'd0;
+    visit_was_overdue = 1'b0;
     visit_filling = 2'b00;
     visit_selected = 1'b0;
     any_filling = 1'b0;
+    any_young = 1'b0;
     for (int index = 0; index < CONTEXTS; index++) begin
-      visit_stamp |= context_stamp[index] & {8{age_visit[index]}};
+      visit_stamp |= context_stamp[index] & {9{age_visit[index]}};
+      visit_was_overdue |= context_overdue[index] & age_visit[index];
       visit_filling |= context_filling[index] & {2{age_visit[index]}};
       visit_selected |= age_visit[index] & line_select[index];
       any_filling |= |context_filling[index];
+      any_young |= |context_filling[index] & ~context_overdue[index];
     end
   end
 
@@ -199,7 +209,8 @@ module alnus_agg_control #(
 
   assign age_enabled = age_limit != 8'd0;
   assign visit_age = timebase - visit_stamp;
-  assign visit_expired = |visit_filling & limit_set & (visit_age >= limit);
+  assign visit_overdue = visit_age[8];
+  assign visit_expired = |visit_filling & limit_set & (visit_was_overdue | visit_overdue | visit_age[7:0] >= limit);
 
   // The visited context closes its filling half by itself. Only the stage register entries are
   // formed here, so the late expiry signal passes no multiplexer of all contexts.
@@ -360,7 +371,9 @@ module alnus_agg_control #(
   assign head_older = order_difference[7];
 
   // regional gate requests
-  assign busy = |stage_write | stage_close_any | entry_valid[0][0] | entry_valid[1][0] | (any_filling & age_enabled);
+  // A filling half keeps the gate open until it is overdue, also with age closes off, so that the
+  // scanner sees its age before the stamp difference wraps.
+  assign busy = |stage_write | stage_close_any | entry_valid[0][0] | entry_valid[1][0] | (any_filling & age_enabled) | any_young;
   assign bank_busy[0] = line_valid | stage_write[0] | stage_close_line[0] | stage_close_age[0] | entry_valid[0][0];
   assign bank_busy[1] = line_valid | stage_write[1] | stage_close_line[1] | stage_close_age[1] | entry_valid[1][0];
 

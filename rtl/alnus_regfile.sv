@@ -27,7 +27,7 @@ module alnus_regfile #(
   output ctl_phase,
   output [5:0] node_id,
   output [7:0] age_limit,
-  output [7:0] age_time,
+  output [8:0] age_time,
   input event_tx_line_in,
   input event_tx_message,
   input event_tx_line_out,
@@ -91,7 +91,7 @@ module alnus_regfile #(
   logic [3:0] status_clear;
   logic clear_seen;
   logic [3:0] age_prescale;
-  logic [7:0] age_time_register;
+  logic [8:0] age_time_register;
 
   logic address_fire;
   logic data_fire;
@@ -274,7 +274,7 @@ module alnus_regfile #(
   // age timebase, one tick every 16 cycles
   always_ff @(posedge clk_core) begin
     age_prescale <= core_reset ? 4'd0 : age_prescale + 4'd1;
-    age_time_register <= core_reset ? 8'd0 : age_time_register + {7'd0, age_prescale == 4'd15};
+    age_time_register <= core_reset ? 9'd0 : age_time_register + {8'd0, age_prescale == 4'd15};
   end
 
   assign age_time = age_time_register;
