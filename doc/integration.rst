@@ -132,13 +132,15 @@ The NIC sees its phase only through ``ctl_phase``. ``clk_scan`` enters on the we
 AXI4-Lite alignment
 ~~~~~~~~~~~~~~~~~~~
 
-``ctl_phase`` toggles at every rising edge of ``clk_ctl`` and reaches the NIC within 380 ps of that edge, so a
-NIC register on ``clk_core`` that samples it sees the new value one ``clk_core`` cycle later. The edge after the
-one at which that sampled copy changes is again a ``clk_ctl`` edge. The NIC runs its AXI4-Lite master on
-``clk_core`` with its registers enabled only at those edges, and times the paths to and from the block as
-two-cycle paths of ``clk_core`` (setup multiplier 2, hold multiplier 1). ``ctl_phase`` keeps its phase through a
-reset of either domain alone. After a combined reset the first rising edge of ``clk_ctl`` is the second
-``clk_core`` edge after the reset ends, and ``ctl_phase`` is low after it.
+``ctl_phase`` toggles at every rising edge of ``clk_ctl`` except the first after a combined reset, which leaves it
+low. It reaches the NIC within 380 ps of the edge, so a NIC register on ``clk_core`` that samples it sees a new
+value one ``clk_core`` cycle later. The edge after the one at which that sampled copy changes is again a
+``clk_ctl`` edge. The NIC runs its AXI4-Lite master on ``clk_core`` with its registers enabled only at those
+edges, and times the paths to and from the block as two-cycle paths of ``clk_core`` (setup multiplier 2, hold
+multiplier 1). ``ctl_phase`` keeps its phase through a reset of either domain alone. After a combined reset the
+first rising edge of ``clk_ctl`` is the second ``clk_core`` edge after the reset ends. Where ``ctl_phase`` was
+already low, the NIC sees no change at that edge, which is harmless because the control reset is still in force
+there.
 
 Resets
 ------

@@ -43,14 +43,14 @@ Clocks and resets
      - asynchronous, active low, for the control domain (AXI4-Lite and the control registers)
    * - ``ctl_phase``
      - out
-     - clk_ctl register output that toggles at every rising edge of clk_ctl
+     - ``clk_ctl`` register output that toggles at every rising edge of ``clk_ctl`` except the first after a combined reset, which leaves it low
    * - ``clk_scan``
      - in
      - 100 MHz shift clock, used only with ``scan_mode`` high
 
 ``clk_ctl`` is ``clk_core`` divided by two on the block (1,882 ps). The AXI4-Lite port is synchronous to the
-rising edge of ``clk_ctl``, which is a rising edge of ``clk_core``. ``ctl_phase`` changes after each rising
-edge of ``clk_ctl`` and reaches the NIC before the next rising edge of ``clk_core``, so a NIC register on
+rising edge of ``clk_ctl``, which is a rising edge of ``clk_core``. A change of ``ctl_phase`` is launched by a
+rising edge of ``clk_ctl`` and reaches the NIC before the next rising edge of ``clk_core``, so a NIC register on
 ``clk_core`` that samples it sees the new value exactly one ``clk_core`` cycle after the ``clk_ctl`` edge that
 launched it. The NIC may drive AXI4-Lite inputs from ``clk_core`` registers that it enables on the ``clk_core``
 edges that follow a ``ctl_phase`` change by one cycle. The permitted delay outside the block from
@@ -82,6 +82,9 @@ passes one more ``clk_ctl`` register, so it is taken and ends up to two ``clk_ct
      - everything above, and the phase of ``clk_ctl``
      - nothing; ``clk_ctl`` is held low from 8 ``clk_core`` cycles after both resets are taken until one of them ends
 
+Resets that overlap for less than 24 ``clk_core`` cycles, each at least its own minimum, clear what each clears
+alone. ``clk_ctl`` may then also be held and its phase reset, which ``ctl_phase`` shows as after a combined reset.
+
 A port never accepts or offers a transfer while the logic behind it is in reset. From the edge at which a reset
 is taken until the edge at which it ends, ``frag_in_tready``, ``msg_in_tready``, ``msg_out_tvalid`` and
 ``rank_out_tvalid`` (core reset), and ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready`` and
@@ -92,8 +95,7 @@ offered there is accepted), and the AXI4-Lite port accepts a request.
 
 A core reset in the middle of a message at ``msg_out`` or of a slot at ``rank_out`` cuts it short: ``tvalid``
 falls with no ``tlast``, and the sink must treat the partial message as lost. After a combined reset, the first
-rising edge of ``clk_ctl`` is the second ``clk_core`` edge after the edge at which the reset ends, and
-``ctl_phase`` is low after that first edge.
+rising edge of ``clk_ctl`` is the second ``clk_core`` edge after the edge at which the reset ends.
 
 Transmit ports
 --------------
@@ -125,9 +127,9 @@ Transmit ports
      - 1
      - ``phase_last``: read only on a line with ``tlast``; the rank has no more chunks in this phase
 
-A fragment is a run of consecutive lines from one rank to one node, ending with ``tlast``. Every line carries
-its own node and rank, and the block classifies each line by its own ``tuser``. A line whose node is
-``CONTEXTS`` or more is accepted and dropped, sets ``STATUS.tx_node_error`` and counts in ``ERROR_COUNT``.
+A fragment is a run of lines from one rank to one node, ending with ``tlast``. Lines of different fragments may
+interleave. Each line is placed by its own ``tuser``. A line whose node is ``CONTEXTS`` or more is accepted and
+dropped, sets ``STATUS.tx_node_error`` and counts in ``ERROR_COUNT``.
 
 ``msg_out`` (north edge, output delay 470 ps)
 
@@ -279,18 +281,20 @@ wait for a free half of its node, or for room in a staging write queue. ``msg_in
 nodes, lengths uniform from 1 to ``HALF_LINES``, both sinks always ready) each direction carries at least 85 lines
 per 100 cycles. From the cycle in which the last line of a closing fragment is valid at ``frag_in`` to the cycle
 in which its header line is valid at ``msg_out`` takes at most 9 cycles when ``msg_out`` carries no other message
-in between and no other message has been selected.
+in between and no other message has been selected. For a slot-conflict close the count starts at the line that
+causes it.
 
 Register file
 -------------
 
 AXI4-Lite, 32-bit data, 12-bit byte address, on ``clk_ctl``. Registers sit on 4-byte boundaries and address bits
-1:0 are ignored. ``axil_wstrb`` selects the bytes written. ``axil_awready`` and ``axil_wready`` are registered levels.
-Each is high while its channel holds no request and no write response is waiting, so a write address and data
-offered together are accepted in the same cycle, and a channel offered alone is accepted and held until the other
-arrives. ``bvalid`` follows one cycle after both are held. A
-read is accepted when no read data is waiting, and ``rvalid`` follows one cycle later. Access to an address
-without a register returns ``SLVERR`` (2'b10), reads 0 and writes nothing. All other accesses return ``OKAY``.
+1:0 are ignored. ``axil_wstrb`` selects the bytes written. ``axil_awready`` and ``axil_wready`` are registered
+levels. Each is high while its channel holds no request and no write response is waiting, so a write address and
+data offered together are accepted in the same cycle, and a channel offered alone is accepted and held until the
+other arrives. A write takes effect at the ``clk_ctl`` edge that accepts the later of its address and data, and
+``bvalid`` rises at that edge. A read is accepted when no read data is waiting. ``rvalid`` rises at the edge that
+accepts the read. Access to an address without a register returns ``SLVERR`` (2'b10), reads 0 and writes nothing.
+All other accesses return ``OKAY``.
 
 .. list-table::
    :header-rows: 1
@@ -364,10 +368,11 @@ without a register returns ``SLVERR`` (2'b10), reads 0 and writes nothing. All o
      - ``AGE_CLOSES``
      - RO
      - 0
-     - halves closed by age
+     - halves closed by age, also where the age close falls in the cycle of a line close
 
-Writes to RO registers are ignored and return ``OKAY``. The counters are 32 bits wide, wrap at 2^32, run on
-``clk_core`` and are cleared by the core reset. ``STATUS`` bits are set on ``clk_core`` and cleared by writing 1.
+Bits outside the listed fields read 0, and writes to them are ignored. Writes to RO registers are ignored and
+return ``OKAY``. The counters are 32 bits wide, wrap at 2^32, run on ``clk_core`` and are cleared by the core
+reset. ``STATUS`` bits are set on ``clk_core`` and cleared by writing 1.
 
 Requests that meet
 ------------------
@@ -384,7 +389,7 @@ Requests that meet
    * - ``STATUS`` bit set by an event in the cycle in which a write of 1 clears it
      - the bit stays set
    * - write to ``NODE_ID`` or ``AGE_LIMIT`` while traffic runs
-     - headers assembled from the next ``clk_core`` cycle on use the new ``NODE_ID``; the new ``AGE_LIMIT`` applies to every open half from the next age check on
+     - headers assembled from the next ``clk_core`` cycle on use the new ``NODE_ID``; the new ``AGE_LIMIT`` applies to every open half from the next age check on, and a half already older than the new limit, also one opened while ``AGE_LIMIT`` was 0, closes at its next age check, within ``CONTEXTS + 8`` ``clk_core`` cycles of the write
    * - staging write and flush read of one bank group in one cycle
      - the read goes first and the write waits in its queue, unless the read waits for that very line; never visible at the ports
    * - header store write and read of one row
