@@ -523,6 +523,12 @@ Changes after the freeze:
      - sign-off's RTL comparison of route-4 failed: ``opt_dff`` made the unreset constant bits of
        ``flush_end`` constants and equal registers were merged, and the receive splitter's slot lengths were
        regrouped into wider words under other names
+   * - aggregation control keeps the age of an open half saturating: 9-bit timebase and stamps, an overdue flag
+       per context set by the scanner at 256 ticks, and the transmit control gate held open while a filling half
+       is not overdue
+     - bench run ``regs`` failed at 32 and 48 contexts: under ``AGE_LIMIT`` 255 (and 254 at 48 contexts) 8 to 10
+       of 16 halves closed thousands of cycles late or never, and a half opened while ``AGE_LIMIT`` was 0 closed
+       1,208 cycles after a limit of 100 was written, because the 8-bit age read modulo 256 ticks
 
 The testbench passed unchanged after the first change, with the same throughput and latency figures.
 

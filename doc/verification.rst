@@ -52,7 +52,9 @@ Runs
        malformed messages
      -
    * - ``regs``
-     - register access, byte strobes, ``SLVERR``, counters, requests that meet, age closes, node range errors
+     - register access, byte strobes, ``SLVERR``, counters, requests that meet, age closes, node range errors;
+       halves under ``AGE_LIMIT`` 254 and 255 and a half left open for 4,491 cycles with age closes off before a
+       limit of 100 is written, each closed within its window by a deadline
      -
    * - ``idle_burst``
      - a one-line ``phase_last`` fragment as the first line after a long idle, traffic in the first cycle after a
@@ -115,6 +117,10 @@ proof was run.
    * - reset lost on one context's waiting flags
      - A waiting flag is read only while its half is a valid flush queue head, every close rewrites it, and the
        core reset empties both queues, so a flag left set is always rewritten before it is read.
+
+At 48 contexts the check that ``TX_HOLD_CYCLES`` stays 0 under sparse traffic, in run ``regs``, fails on a few
+seeds other than the one that sign-off and ``make bench-sizes`` use (6 of 60 seeds, for example a read of 1
+where 0 is expected). It was not decided whether the check assumes too much or the design holds a line there.
 
 The bench at 24 and 48 contexts, the scan shift simulation, the four-state reset check and the idle power ratio
 are the project's own scripts, described with their results in the runs that used them.

@@ -322,6 +322,14 @@ module alnus_agg_tb;
     int age_slack = 10;
     int age_seen = 0;
 
+    // age closes judged per node against a deadline
+    longint age_line[int];
+    longint age_from[int];
+    longint age_until[int];
+    longint age_header[int];
+    longint age_queued[int];
+    longint out_run_start = 0;
+
     // header latency probes
     longint probe_valid[int];
     longint probe_latency[int];
@@ -795,6 +803,11 @@ module alnus_agg_tb;
       longint low;
       longint high;
       elapsed = now - message.first_cycle;
+      if (age_until.exists(message.node)) begin
+        age_header[message.node] = now;
+        age_queued[message.node] = now - out_run_start;
+        return;
+      end
       age_seen++;
       if (age_window_low >= 0) begin
         if (now < age_window_low || now > age_window_high)
@@ -844,6 +857,8 @@ module alnus_agg_tb;
       out_prev_user = msg_out_tuser;
 
       fire = msg_out_tvalid && msg_out_tready;
+      if (fire && !out_fire)
+        out_run_start = now;
       out_fire = fire;
       if (!fire)
         return;
@@ -2092,6 +2107,10 @@ module alnus_agg_tb;
       int result[17];
       longint write_edge;
 
+      // age close deadlines
+      age_top_limits();
+      age_limit_raised();
+
       // identity, reset values, byte strobes, unused bits
       reg_expect(ADDR_IDENT, {16'h0001, 8'(HALF_LINES), 8'(CONTEXTS)});
       reg_write(ADDR_NODE_ID, 32'hFFFF_FFE5);
@@ -2333,6 +2352,170 @@ module alnus_agg_tb;
       check_registers();
     endtask
 
+    // one line per node, the first 16 cycles after the call and the others 1 to 7 cycles apart
+    task send_age_lines(int nodes[$]);
+      int waited;
+      foreach (nodes[k]) begin
+        push_fragment(nodes[k], pick(0, RANKS - 1), 1, 0, 0, 0);
+        frag_queue[frag_queue.size() - 1].gap = (k == 0) ? 15 : pick(0, 6);
+      end
+      waited = 0;
+      while ((frag_queue.size() > 0 || frag_state != 0) && waited < 400) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      foreach (nodes[k])
+        if (model.filling[nodes[k]] == null)
+          fail($sformatf("one-line half of node %0d not accepted", nodes[k]));
+    endtask
+
+    // window in cycles after the line that opened each node's half
+    function void watch_age(int nodes[$], longint low, longint high);
+      foreach (nodes[k]) begin
+        int n;
+        n = nodes[k];
+        if (model.filling[n] != null) begin
+          age_line[n] = model.filling[n].first_cycle;
+          age_from[n] = age_line[n] + low;
+          age_until[n] = age_line[n] + high;
+        end
+      end
+    endfunction
+
+    // every watched half must have closed by age once the last deadline has passed
+    task judge_age(string name, int nodes[$]);
+      longint last;
+      longint earliest;
+      longint latest;
+      bit waiting;
+      int missed;
+
+      last = 0;
+      foreach (nodes[k])
+        if (age_until[nodes[k]] > last)
+          last = age_until[nodes[k]];
+      // headers of halves that age out together queue at msg_out, two lines each
+      last += 2 * nodes.size();
+      do begin
+        @(posedge clk_core);
+        waiting = 0;
+        foreach (nodes[k])
+          if (!age_header.exists(nodes[k]))
+            waiting = 1;
+      end while (waiting && now < last);
+
+      missed = 0;
+      earliest = NEVER;
+      latest = 0;
+      foreach (nodes[k]) begin
+        int n;
+        longint elapsed;
+        n = nodes[k];
+        if (!age_header.exists(n)) begin
+          $display("age %s: node %0d still open at cycle %0d, %0d cycles after its line, due by cycle %0d", name, n,
+                   now, now - age_line[n], age_until[n]);
+          missed++;
+        end else begin
+          elapsed = age_header[n] - age_line[n];
+          if (elapsed < earliest)
+            earliest = elapsed;
+          if (elapsed > latest)
+            latest = elapsed;
+          // a header may wait behind the lines that msg_out carried just before it
+          if (age_header[n] < age_from[n] || age_header[n] - age_queued[n] > age_until[n]) begin
+            $display("age %s: node %0d header at cycle %0d, %0d after its line, %0d queued, expected %0d to %0d", name,
+                     n, age_header[n], elapsed, age_queued[n], age_from[n], age_until[n]);
+            missed++;
+          end
+        end
+      end
+      if (missed > 0)
+        fail($sformatf("age %s: %0d of %0d halves outside their age window", name, missed, nodes.size()));
+      else
+        $display("age %s: every half closed in its window, headers %0d to %0d cycles after the lines", name,
+                 earliest, latest);
+    endtask
+
+    task end_age_watch();
+      reg_write(ADDR_AGE_LIMIT, 32'd0);
+      age_expected = 0;
+      drain_tx();
+      age_line.delete();
+      age_from.delete();
+      age_until.delete();
+      age_header.delete();
+      age_queued.delete();
+    endtask
+
+    // halves under AGE_LIMIT 254, then under 255 on other nodes, sharing one wait
+    task age_top_limits();
+      int order[CONTEXTS];
+      int count;
+      int nodes_254[$];
+      int nodes_255[$];
+
+      for (int n = 0; n < CONTEXTS; n++)
+        order[n] = n;
+      for (int n = CONTEXTS - 1; n > 0; n--) begin
+        int j;
+        int t;
+        j = pick(0, n);
+        t = order[n];
+        order[n] = order[j];
+        order[j] = t;
+      end
+
+      // two sets of distinct nodes, 16 each where the contexts allow
+      count = (CONTEXTS < 32) ? CONTEXTS / 2 : 16;
+      for (int k = 0; k < count; k++) begin
+        nodes_254.push_back(order[k]);
+        nodes_255.push_back(order[count + k]);
+      end
+
+      age_expected = 1;
+      reg_write(ADDR_AGE_LIMIT, 32'd254);
+      send_age_lines(nodes_254);
+      watch_age(nodes_254, 16 * 253, 16 * 254 + CONTEXTS + 8 + age_slack);
+
+      // Open the second set late enough to be under 253 ticks old when the limit rises to 255, so that none
+      // of it may close under 254 and its window stays the one of 255.
+      wait_cycles(CONTEXTS + 120);
+      send_age_lines(nodes_255);
+      watch_age(nodes_255, 16 * 254, 16 * 255 + CONTEXTS + 8 + age_slack);
+
+      judge_age("AGE_LIMIT 254", nodes_254);
+      reg_write(ADDR_AGE_LIMIT, 32'd255);
+      judge_age("AGE_LIMIT 255", nodes_255);
+      end_age_watch();
+    endtask
+
+    // a half left open for 280 ticks with age closing off closes at the next age check after a limit of 100
+    task age_limit_raised();
+      int nodes[$];
+      longint line;
+      axi_request request;
+
+      nodes.push_back(pick(0, CONTEXTS - 1));
+      send_age_lines(nodes);
+      line = (model.filling[nodes[0]] != null) ? model.filling[nodes[0]].first_cycle : now;
+      while (now < line + 4491)
+        @(posedge clk_core);
+
+      age_expected = 1;
+      age_line[nodes[0]] = line;
+      age_from[nodes[0]] = now + 1;
+      age_until[nodes[0]] = NEVER;
+      request = post_write(ADDR_AGE_LIMIT, 32'd100);
+      wait_done(request);
+      age_from[nodes[0]] = request.accept_edge + 1;
+      age_until[nodes[0]] = request.accept_edge + CONTEXTS + 8 + age_slack;
+      judge_age("AGE_LIMIT raised to 100", nodes);
+      if (age_header.exists(nodes[0]))
+        $display("age AGE_LIMIT raised to 100: header %0d cycles after the write", age_header[nodes[0]]
+                 - request.accept_edge);
+      end_age_watch();
+    endtask
+
     task test_idle_burst();
       wait_cycles(3000);
       latency_case("first line after idle", 14, 3, 1, 1);
@@ -2446,6 +2629,7 @@ module alnus_agg_tb;
         "reset_both": cycle_limit = 30000;
         "order": cycle_limit = 40000;
         "random": cycle_limit = 20000;
+        "regs": cycle_limit = 25000;
         default: cycle_limit = 15000;
       endcase
 
