@@ -68,7 +68,7 @@ Results
 -------
 
 The figures below are from ``signoff run signoff/alnus_agg.toml --only lock,design,bench,coverage,mutants`` at
-commit 243c9c2.
+commit 8c9f3e4.
 
 .. list-table::
    :header-rows: 1
@@ -93,14 +93,14 @@ commit 243c9c2.
      - 27 of 30
    * - mutants caught, control logic
      - 14 of 20
-     - 20 of 20
+     - 19 of 20
    * - line and branch coverage
      - 90%
      - 99.5% and 99.5%
 
-Three mutants survive. Each was simulated beside the unmutated RTL in all twelve runs, with three seeds and
-initial states, and every output port was identical in every cycle. That supports the reasons below, but no
-proof was run.
+Four mutants survive. The first three were simulated beside the unmutated RTL in all twelve runs, with three
+seeds and initial states, and every output port was identical in every cycle. That supports the reasons below,
+but no proof was run. The fourth was not simulated that way.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +117,11 @@ proof was run.
    * - reset lost on one context's waiting flags
      - A waiting flag is read only while its half is a valid flush queue head, every close rewrites it, and the
        core reset empties both queues, so a flag left set is always rewritten before it is read.
+   * - overdue flag ignored in the transmit control gate request (``any_young`` follows every filling half)
+     - The gate then stays open while an overdue half fills with age closes off, and the age scanner keeps
+       turning. A half still closes at its next age check after a limit is written, within the same
+       ``CONTEXTS + 8`` cycles, only at another point of the scan. The interface leaves that point free, so
+       no test of its rules can tell the two apart, and only power changes.
 
 At 48 contexts the check that ``TX_HOLD_CYCLES`` stays 0 under sparse traffic, in run ``regs``, fails on a few
 seeds other than the one that sign-off and ``make bench-sizes`` use (6 of 60 seeds, for example a read of 1
