@@ -17,8 +17,10 @@ Views
 ``make handoff`` writes the views from the routed database into the ``handoff`` folder of the flow's work
 folder, and ``make check-views`` reads them back. The check compares the LEF pins with the RTL ports, their
 directions and edges, the Liberty pins of every model with the LEF pins, the M7 obstructions with the reserved
-tracks, and the scan chain table with the netlist. ``make check-views-bad`` runs it on a damaged copy and must
-fail.
+tracks, and the scan chain table with the netlist. In every model it requires a setup or hold arc on each
+clocked input and a clock-to-output arc on each clocked output, where a port is clocked in a mode when its
+constraints give it a delay on a clock defined on a port. ``make check-views-bad`` runs it on a damaged copy and
+must fail.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +53,11 @@ loaded, from the constraints of its mode without the boundary driving cell, whic
 add to every arc. The models carry no derate, so the NIC applies its own. The writer ties every arc to a clock
 that is defined on a port. ``clk_ctl`` is generated inside the block, so the ``func`` models have no arc for the
 ports timed on it (the AXI4-Lite port and ``ctl_phase``). The NIC closes those ports against the budgets of
-section Outside delays. The ``scan_shift`` models time ``scan_in`` and ``scan_out`` against ``clk_scan``. The kit
-has one set of extraction rules, so the three SPEF files are one extraction.
+section Outside delays. The models are written from the kit's sequential libraries without the condition on
+the clock arcs of the ICG cells, so that in ``scan_shift``, where ``scan_en`` holds every clock gate open, the
+registers behind the gates are clocked as sign-off clocks them. The ``scan_shift`` models time ``scan_in``,
+``scan_out`` and every other port with a delay against ``clk_scan``. The kit has one set of extraction rules,
+so the three SPEF files are one extraction.
 
 Outline and pins
 ----------------

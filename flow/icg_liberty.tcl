@@ -11,38 +11,43 @@ proc read_liberty_icg_fixed {} {
   foreach corner $::env(CORNERS) {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
       if {[string match "*_SEQ_*" [file tail $lib]] && ![string match "*.gz" $lib]} {
-        set copy [file join $folder [file tail $lib]]
-        set stream [open $lib]
-        set lines [split [read $stream] "\n"]
-        close $stream
-        set taken 0
-        set timing_type ""
-        set out {}
-        foreach line $lines {
-          set text [string trim $line]
-          if {[string match "timing () \{" $text]} {
-            set timing_type ""
-          } elseif {[regexp {^timing_type : (\S+);$} $text -> type]} {
-            set timing_type $type
-          }
-          if {$text eq {when : "(ENA) + (!ENA * SE)";} && [string match "combinational*" $timing_type]} {
-            lappend out ""
-            incr taken
-            continue
-          }
-          lappend out $line
-        }
-        if {$taken == 0} {
-          error "icg liberty: no ICG clock arc condition in $lib"
-        }
-        set stream [open $copy w]
-        puts -nonewline $stream [join $out "\n"]
-        close $stream
-        puts "icg liberty: $taken clock arc conditions taken off in [file tail $lib]"
-        read_liberty -corner $corner $copy
+        read_liberty -corner $corner [write_liberty_icg_fixed $lib $folder]
       } else {
         read_liberty -corner $corner $lib
       }
     }
   }
+}
+
+# copy of one sequential library in folder, without the condition on the ICG clock arcs
+proc write_liberty_icg_fixed {lib folder} {
+  set copy [file join $folder [file tail $lib]]
+  set stream [open $lib]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set taken 0
+  set timing_type ""
+  set out {}
+  foreach line $lines {
+    set text [string trim $line]
+    if {[string match "timing () \{" $text]} {
+      set timing_type ""
+    } elseif {[regexp {^timing_type : (\S+);$} $text -> type]} {
+      set timing_type $type
+    }
+    if {$text eq {when : "(ENA) + (!ENA * SE)";} && [string match "combinational*" $timing_type]} {
+      lappend out ""
+      incr taken
+      continue
+    }
+    lappend out $line
+  }
+  if {$taken == 0} {
+    error "icg liberty: no ICG clock arc condition in $lib"
+  }
+  set stream [open $copy w]
+  puts -nonewline $stream [join $out "\n"]
+  close $stream
+  puts "icg liberty: $taken clock arc conditions taken off in [file tail $lib]"
+  return $copy
 }

@@ -61,7 +61,8 @@ endif
 
 # timing models, one session for each mode and corner
 define HANDOFF_MODEL_RULE
-$(HANDOFF_DIR)/alnus_agg_$(1)_%.lib: $(HANDOFF_DIR)/alnus_agg_%.spef $(HANDOFF_ODB) constraints/$(1).sdc scripts/handoff/timing_model.tcl
+$(HANDOFF_DIR)/alnus_agg_$(1)_%.lib: $(HANDOFF_DIR)/alnus_agg_%.spef $(HANDOFF_ODB) constraints/$(1).sdc scripts/handoff/timing_model.tcl \
+	  flow/icg_liberty.tcl
 	mkdir -p $$(@D)/logs
 	$(HANDOFF_ENV) HANDOFF_CORNER=$$* HANDOFF_SPEF=$$< HANDOFF_SDC=constraints/$(1).sdc HANDOFF_MODEL=$$@ \
 	  HANDOFF_LIBRARY=alnus_agg_$(1)_$$* HANDOFF_WORK=$$(@D)/logs \
@@ -82,15 +83,17 @@ $(HANDOFF_DIR)/alnus_agg_scan_chains.csv: $(HANDOFF_ODB) scripts/handoff/chain_t
 	  || { tail -5 $(@D)/logs/chain_table.log; exit 1; }
 	tail -1 $(@D)/logs/chain_table.log
 
-# the views read back: pins against the RTL and across views, reserved M7 tracks, chains
+# the views read back: pins against the RTL and across views, the arcs of every clocked
+# port in each model, reserved M7 tracks, chains
 CHECK_VIEWS_DIR ?= $(HANDOFF_DIR)
 CHECK_VIEWS = $(HANDOFF_ENV) scripts/handoff/check_views.sh
 
 check-views:
 	$(CHECK_VIEWS) $(CHECK_VIEWS_DIR) $(FLOW_WORK)/check_views
 
-# the same check on a copy with one LEF pin removed, one moved to the wrong edge and an
-# obstruction over a reserved M7 track; this target must fail
+# the same check on a copy with one LEF pin removed, one moved to the wrong edge, an
+# obstruction over a reserved M7 track and the arcs of scan_in[0] taken out of the shift
+# model at SS; this target must fail
 check-views-bad:
 	rm -rf $(FLOW_WORK)/check_views_bad
 	python3 tests/cases/views_damage.py $(CHECK_VIEWS_DIR) $(FLOW_WORK)/check_views_bad/views

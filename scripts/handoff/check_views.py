@@ -1,6 +1,7 @@
 import csv
 import re
 import sys
+import tkinter
 from pathlib import Path
 
 # usage: check_views.py VIEWS_DIR RTL_PORTS M7_GRID CONSTRAINTS_DIR
@@ -45,6 +46,31 @@ def sample(names):
 
 def joined(groups):
     return "; ".join(f"{len(names)} {label}: {sample(names)}" for names, label in groups if names)
+
+
+# every name, with the bits of a bus in runs (frag_in_tdata[511:0])
+def compact(names):
+    buses = {}
+    for name in names:
+        match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        if match:
+            buses.setdefault(match.group(1), []).append(int(match.group(2)))
+        else:
+            buses.setdefault(name, [])
+    parts = []
+    for base, indices in sorted(buses.items()):
+        if not indices:
+            parts.append(base)
+            continue
+        indices.sort()
+        runs = [[indices[0], indices[0]]]
+        for index in indices[1:]:
+            if index == runs[-1][1] + 1:
+                runs[-1][1] = index
+            else:
+                runs.append([index, index])
+        parts += [f"{base}[{high}:{low}]" if high > low else f"{base}[{low}]" for low, high in runs]
+    return ", ".join(parts)
 
 
 def expected_edge(port):
@@ -273,7 +299,8 @@ report(not blocked, "m7-reserved", f"{len(blocked)} of {len(reserved)} reserved 
        else f"{len(reserved)} of {grid['count']} M7 tracks free across the block")
 
 
-# Liberty: groups and attributes; any other line fails
+# Liberty: groups and attributes, with the direction, clock flag and timing arcs of each pin;
+# any other line fails
 def read_liberty(path):
     text = path.read_text()
     token = re.compile(r'[ \t]*(?:(\\\n)|(\n)|("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"]+))')
@@ -294,6 +321,7 @@ def read_liberty(path):
         tokens.append(next(group for group in match.groups()[2:] if group is not None))
         lines.append(line)
     pins = {}
+    arc = {}
     stack = []
     index = 0
 
@@ -312,6 +340,10 @@ def read_liberty(path):
         if word == "}":
             if not stack:
                 fatal(f"{path}:{lines[index - 1]}: unbalanced closing brace")
+            if stack[-1][0] == "timing":
+                if len(stack) < 2 or stack[-2][0] != "pin":
+                    fatal(f"{path}:{lines[index - 1]}: timing group outside a pin")
+                pins[stack[-2][1]]["arcs"].append(arc)
             stack.pop()
             continue
         following = take()
@@ -320,8 +352,10 @@ def read_liberty(path):
             # the writer ends some attributes with the line instead of a semicolon
             if index < len(tokens) and (tokens[index] == ";" or lines[index] == lines[index - 1]):
                 take(";")
-            if stack and stack[-1][0] == "pin" and word == "direction":
-                pins[stack[-1][1]] = value
+            if stack and stack[-1][0] == "pin" and word in ("direction", "clock"):
+                pins[stack[-1][1]][word] = value
+            elif stack and stack[-1][0] == "timing" and word in ("timing_type", "related_pin"):
+                arc[word] = value.strip('"')
             continue
         if following != "(":
             fatal(f"{path}:{lines[index - 1]}: unparsed statement '{word} {following}'")
@@ -336,31 +370,16 @@ def read_liberty(path):
             name = arguments[0] if arguments else ""
             if word == "cell" and name != cell:
                 fatal(f"{path}: cell {name}")
+            if word == "pin":
+                pins[name] = {"direction": None, "clock": "false", "arcs": []}
+            elif word == "timing":
+                arc = {"timing_type": "combinational", "related_pin": ""}
             stack.append((word, name))
         elif index < len(tokens) and tokens[index] == ";":
             take(";")
     if stack:
         fatal(f"{path}: unclosed group {stack[-1][0]}")
     return pins
-
-
-lef_directions = {name: pin["direction"] for name, pin in lef["pins"].items()}
-for mode in modes:
-    for corner in corners:
-        name = f"{cell}_{mode}_{corner}.lib"
-        if not (views / name).is_file():
-            continue
-        liberty = read_liberty(views / name)
-        liberty_directions = {pin: direction.upper() for pin, direction in liberty.items()}
-        missing = set(lef_directions) - set(liberty_directions)
-        extra = set(liberty_directions) - set(lef_directions)
-        # the writer gives supply pins the direction input
-        differ = [pin for pin in set(lef_directions) & set(liberty_directions)
-                  if pin not in supply_pins and lef_directions[pin] != liberty_directions[pin]]
-        ok = not missing and not extra and not differ
-        report(ok, "liberty-pins", f"{name}: {len(liberty_directions)} pins, the LEF's {len(lef_directions)}" if ok
-               else f"{name}: " + joined([(missing, "LEF pins missing"), (extra, "pins not in the LEF"),
-                                          (differ, "directions differ from the LEF")]))
 
 
 # gate-level netlist: the writer's plain structural Verilog, with escaped names
@@ -509,11 +528,272 @@ def trace_chain(chain, instances, connections, root):
             raise ViewError("no end")
 
 
+netlist_path = views / f"{cell}.v"
+netlist = read_netlist(netlist_path) if netlist_path.is_file() else None
+
+
+class ConstraintError(Exception):
+    pass
+
+
+def matching_ports(pattern):
+    expression = re.compile(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", "."))
+    return [port for port in rtl
+            if expression.fullmatch(port) or ("[" not in pattern and expression.fullmatch(port.split("[")[0]))]
+
+
+# constraints of a mode: the SDC runs in a Tcl interpreter whose SDC commands only note the
+# clocks, port delays, case analysis and path bounds; any other command fails
+def read_constraints(path):
+    found = {"clocks": {}, "delays": {}, "held": set(), "bounded": set(), "unmatched": []}
+    interp = tkinter.Tcl()
+    problems = []
+
+    def ports_of(value, only_ports):
+        names = []
+        for token in interp.splitlist(value):
+            kind, _, name = token.partition(":")
+            if kind == "port":
+                names.append(name)
+            elif only_ports or kind not in ("pin", "clock", "cell", "net", "lib_cell"):
+                raise ConstraintError(f"'{token}' where ports are expected")
+        return names
+
+    def options(arguments, flags, valued):
+        given = {}
+        positional = []
+        index = 0
+        while index < len(arguments):
+            word = arguments[index]
+            if word in valued and index + 1 < len(arguments):
+                given[word] = arguments[index + 1]
+                index += 1
+            elif word in flags:
+                given[word] = True
+            elif re.fullmatch(r"-[A-Za-z_]\w*", word):
+                raise ConstraintError(f"option {word}")
+            else:
+                positional.append(word)
+            index += 1
+        return given, positional
+
+    def get_ports(*patterns):
+        names = []
+        for pattern in (value for argument in patterns for value in interp.splitlist(argument)):
+            matched = matching_ports(pattern)
+            if not matched:
+                found["unmatched"].append(pattern)
+            names += matched
+        return tuple(f"port:{name}" for name in names)
+
+    def objects(kind):
+        return lambda *patterns: tuple(f"{kind}:{value}" for argument in patterns
+                                       for value in interp.splitlist(argument))
+
+    def all_ports(direction):
+        return lambda: tuple(f"port:{name}" for name, given in rtl.items() if given == direction)
+
+    def create_clock(*arguments):
+        given, positional = options(arguments, {"-add"}, {"-name", "-period", "-waveform", "-comment"})
+        ports = ports_of(positional[0], True) if positional else []
+        name = given.get("-name") or (ports[0] if ports else None)
+        if name is None or len(positional) > 1:
+            raise ConstraintError("create_clock without a name or with more than one object list")
+        found["clocks"][name] = set(ports)
+
+    def create_generated_clock(*arguments):
+        given, _ = options(arguments, {"-add", "-invert", "-combinational", "-preinvert"},
+                           {"-name", "-source", "-divide_by", "-multiply_by", "-edges", "-edge_shift",
+                            "-duty_cycle", "-master_clock", "-comment"})
+        if "-name" not in given:
+            raise ConstraintError("create_generated_clock without -name")
+        found["clocks"][given["-name"]] = set()
+
+    def port_delay(*arguments):
+        given, positional = options(arguments, {"-max", "-min", "-rise", "-fall", "-add_delay", "-clock_fall",
+                                                "-level_sensitive", "-network_latency_included",
+                                                "-source_latency_included"}, {"-clock", "-reference_pin"})
+        clock = given.get("-clock")
+        if clock is not None:
+            clock = clock.removeprefix("clock:")
+            if clock not in found["clocks"]:
+                raise ConstraintError(f"port delay on clock {clock}, which is not defined")
+        if len(positional) != 2:
+            raise ConstraintError("port delay without one value and one object list")
+        for port in ports_of(positional[1], True):
+            found["delays"].setdefault(port, set()).add(clock)
+
+    def set_case_analysis(*arguments):
+        if len(arguments) != 2:
+            raise ConstraintError("set_case_analysis without one value and one object list")
+        found["held"] |= set(ports_of(arguments[1], False))
+
+    def path_bound(*arguments):
+        given, positional = options(arguments, {"-rise", "-fall", "-ignore_clock_latency", "-reset_path"},
+                                    {"-from", "-to", "-through", "-rise_from", "-fall_from", "-rise_to", "-fall_to",
+                                     "-rise_through", "-fall_through"})
+        if len(positional) != 1:
+            raise ConstraintError("path bound without one value")
+        for option in ("-from", "-to", "-rise_from", "-fall_from", "-rise_to", "-fall_to"):
+            if option in given:
+                found["bounded"] |= set(ports_of(given[option], False))
+
+    def all_clocks():
+        return tuple(f"clock:{name}" for name in found["clocks"])
+
+    def command(function):
+        def call(*arguments):
+            try:
+                return function(*arguments)
+            except (ConstraintError, tkinter.TclError) as error:
+                problems.append(str(error))
+                raise tkinter.TclError(str(error))
+        return call
+
+    # the sign-off helper that the SDC sources needs a timing graph; its at_mean_arrival
+    # stands in here with the clock alone
+    commands = {
+        "get_ports": get_ports, "get_pins": objects("pin"), "get_cells": objects("cell"), "get_nets": objects("net"),
+        "get_lib_cells": objects("lib_cell"), "get_clocks": objects("clock"), "all_clocks": all_clocks,
+        "all_inputs": all_ports("INPUT"), "all_outputs": all_ports("OUTPUT"),
+        "create_clock": create_clock, "create_generated_clock": create_generated_clock,
+        "set_input_delay": port_delay, "set_output_delay": port_delay, "set_case_analysis": set_case_analysis,
+        "set_max_delay": path_bound, "set_min_delay": path_bound,
+        "at_mean_arrival": lambda clock: ("-clock", clock), "mean_clock_arrival": lambda *arguments: "0.0",
+        "source": lambda *arguments: "",
+    }
+    for name in ["set_clock_uncertainty", "set_propagated_clock", "set_timing_derate", "set_driving_cell", "set_load",
+                 "set_false_path", "set_multicycle_path", "set_clock_groups", "set_clock_latency",
+                 "set_input_transition", "set_max_transition", "set_max_capacitance", "set_max_fanout"]:
+        commands[name] = lambda *arguments: ""
+    for name, function in commands.items():
+        interp.createcommand(name, command(function))
+
+    if not path.is_file():
+        fatal(f"cannot read {path}")
+    chunk = ""
+    start = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not chunk:
+            start = number
+        chunk += line + "\n"
+        if not interp.getboolean(interp.call("info", "complete", chunk)):
+            continue
+        problems.clear()
+        try:
+            interp.eval(chunk)
+        except tkinter.TclError as error:
+            fatal(f"{path}:{start}: {problems[-1] if problems else error}")
+        chunk = ""
+    if chunk.strip():
+        fatal(f"{path}:{start}: unfinished command")
+    return found
+
+
+# inputs that no cell loads and outputs that only a tie cell drives, from the netlist
+unused = set()
+if netlist is not None:
+    instances, connections, root = netlist
+    for port, direction in rtl.items():
+        masters = [instances[name][0] for name, _ in connections.get(root(port), [])]
+        if not masters or (direction == "OUTPUT" and all(master.startswith(("TIEHI", "TIELO")) for master in masters)):
+            unused.add(port)
+
+# port classes of each mode: a port whose delays are all on clocks defined on ports is clocked,
+# and its arcs in the models must be tied to those ports; the other classes need no arc. The
+# writer ties an arc to the clock of the register, which the SDC does not name, so a port with
+# any delay on a clock without a port (ctl_phase, launched on clk_ctl) is not held to one.
+constraints_of = {mode: read_constraints(constraints / f"{mode}.sdc") for mode in modes}
+clock_ports_of = {mode: set().union(*constraints_of[mode]["clocks"].values()) for mode in modes}
+clocked_on = {}
+for mode in modes:
+    found = constraints_of[mode]
+    classes = {}
+    clocked_on[mode] = {}
+    for port in rtl:
+        port_clocks = found["delays"].get(port, set())
+        clock_pins = set().union(*(found["clocks"][clock] for clock in port_clocks if clock is not None))
+        if port in clock_ports_of[mode]:
+            label = "clock ports"
+        elif port in found["held"]:
+            label = "held by case analysis"
+        elif port in unused:
+            label = "unloaded or tied in the netlist"
+        elif any(clock is None or not found["clocks"][clock] for clock in port_clocks):
+            label = "timed on a clock without a port"
+        elif clock_pins:
+            clocked_on[mode][port] = clock_pins
+            label = f"clocked {rtl[port].lower()}s on {', '.join(sorted(clock_pins))}"
+        elif port in found["bounded"]:
+            label = "bounded by a path delay alone"
+        else:
+            label = next((f"clock ports of {other}" for other in modes if port in clock_ports_of[other]),
+                         "unclassified")
+        classes.setdefault(label, []).append(port)
+    unclassified = classes.pop("unclassified", [])
+    summary = "; ".join(f"{label} ({len(ports)})" + ("" if label.startswith("clocked") else f": {compact(ports)}")
+                        for label, ports in sorted(classes.items()))
+    report(not unclassified and not found["unmatched"], "sdc-ports", f"{mode}.sdc: {summary}")
+    if unclassified:
+        report(False, "sdc-ports", f"{mode}.sdc: {len(unclassified)} ports without a delay, clock, case analysis or "
+               f"path bound: {compact(unclassified)}")
+    if found["unmatched"]:
+        report(False, "sdc-ports", f"{mode}.sdc: get_ports patterns that match no port: "
+               f"{', '.join(sorted(set(found['unmatched'])))}")
+
+input_arcs = {"setup_rising", "setup_falling", "hold_rising", "hold_falling"}
+output_arcs = {"rising_edge", "falling_edge"}
+needed_arcs = {"INPUT": (input_arcs, "setup or hold arc"), "OUTPUT": (output_arcs, "clock-to-output arc"),
+               "INOUT": (input_arcs | output_arcs, "setup, hold or clock-to-output arc")}
+
+
+def has_arc(pin, kinds, clock_pins):
+    return pin is not None and any(arc["timing_type"] in kinds and set(arc["related_pin"].split()) & clock_pins
+                                   for arc in pin["arcs"])
+
+
+lef_directions = {name: pin["direction"] for name, pin in lef["pins"].items()}
+for mode in modes:
+    for corner in corners:
+        name = f"{cell}_{mode}_{corner}.lib"
+        if not (views / name).is_file():
+            report(False, "liberty-arcs", f"{name}: no model")
+            continue
+        liberty = read_liberty(views / name)
+
+        # arcs of the clocked ports, each tied to its clock
+        lacking = {}
+        for port, clock_pins in clocked_on[mode].items():
+            if not has_arc(liberty.get(port), needed_arcs[rtl[port]][0], clock_pins):
+                lacking.setdefault(rtl[port], []).append(port)
+        for direction, ports in sorted(lacking.items()):
+            report(False, "liberty-arcs", f"{name}: {len(ports)} clocked {direction.lower()}s without a "
+                   f"{needed_arcs[direction][1]} on their clock: {compact(ports)}")
+        not_clocks = [port for port in clock_ports_of[mode] if liberty.get(port, {}).get("clock") != "true"]
+        if not_clocks:
+            report(False, "liberty-arcs", f"{name}: clock ports not marked as clocks: {compact(not_clocks)}")
+        if not lacking and not not_clocks:
+            inputs = sum(1 for port in clocked_on[mode] if rtl[port] == "INPUT")
+            report(True, "liberty-arcs", f"{name}: {inputs} clocked inputs with a setup or hold arc and "
+                   f"{len(clocked_on[mode]) - inputs} clocked outputs with a clock-to-output arc")
+
+        # pins against the LEF
+        liberty_directions = {pin: str(entry["direction"]).upper() for pin, entry in liberty.items()}
+        missing = set(lef_directions) - set(liberty_directions)
+        extra = set(liberty_directions) - set(lef_directions)
+        # the writer gives supply pins the direction input
+        differ = [pin for pin in set(lef_directions) & set(liberty_directions)
+                  if pin not in supply_pins and lef_directions[pin] != liberty_directions[pin]]
+        ok = not missing and not extra and not differ
+        report(ok, "liberty-pins", f"{name}: {len(liberty_directions)} pins, the LEF's {len(lef_directions)}" if ok
+               else f"{name}: " + joined([(missing, "LEF pins missing"), (extra, "pins not in the LEF"),
+                                          (differ, "directions differ from the LEF")]))
+
+
 # scan chains: the table against the netlist
 table_path = views / f"{cell}_scan_chains.csv"
-netlist_path = views / f"{cell}.v"
 cells_path = views / f"{cell}_scan_cells.csv"
-if table_path.is_file() and netlist_path.is_file() and cells_path.is_file():
+if table_path.is_file() and netlist is not None and cells_path.is_file():
     with open(table_path) as handle:
         rows = list(csv.DictReader(handle))
     columns = ["chain", "scan_in", "scan_out", "flops", "clk_ctl_flops", "clk_core_flops", "lockup_latches",
@@ -522,7 +802,7 @@ if table_path.is_file() and netlist_path.is_file() and cells_path.is_file():
         if list(row.keys()) != columns or None in row.values() or not row["chain"].isdigit() \
                 or not row["flops"].isdigit():
             fatal(f"{table_path}:{number}: unparsed line")
-    instances, connections, root = read_netlist(netlist_path)
+    instances, connections, root = netlist
     chains = sorted(int(row["chain"]) for row in rows)
     report(chains == list(range(16)), "chain-count", f"{len(rows)} chains in the table"
            + (f", numbered {chains[0]} to {chains[-1]}" if chains else ""))

@@ -16,6 +16,7 @@ done
 for tool in openroad yosys python3; do
   command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
+python3 -c "import tkinter; tkinter.Tcl()" 2>/dev/null || fail "python3 has no Tcl interpreter (tkinter) to read the constraints"
 here=$(cd "$(dirname "$0")" && pwd)
 project=$(cd "$here/../.." && pwd)
 mkdir -p "$work"

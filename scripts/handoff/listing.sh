@@ -44,7 +44,9 @@ echo "The func models have no arc for a port timed on clk_ctl (the AXI4-Lite por
 echo "scan_in and scan_out in func), because write_timing_model ties every arc to a clock defined on"
 echo "a port and clk_ctl is generated inside the block. Those ports are held to the budgets of func.sdc."
 echo "The models carry no derate, and give VDD and VSS as input pins without arcs. The clock arrivals"
-echo "above are from the clock pin without a driving cell, as in the models."
+echo "above are from the clock pin without a driving cell, as in the models. The kit's sequential"
+echo "libraries are read without the condition on the clock arcs of the ICG cells, so that scan_shift"
+echo "clocks the registers behind the clock gates, whose test enable it holds at 1, as sign-off does."
 if cmp -s alnus_agg_SS.spef alnus_agg_TT.spef && cmp -s alnus_agg_SS.spef alnus_agg_FF.spef; then
   echo "The three SPEF files are one extraction, because the kit has one set of extraction rules."
 fi

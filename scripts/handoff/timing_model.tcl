@@ -4,9 +4,21 @@ read_db $::env(HANDOFF_ODB)
 # slow clock-to-output
 set corner $::env(HANDOFF_CORNER)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# read the sequential libraries without the condition on the ICG clock arcs, or in
+# scan_shift, where scan_en holds every gate open, the registers behind the gates are
+# unclocked and their ports get no arcs. Each session writes its own copies, because the
+# two modes of a corner may run at once.
+source $::env(PROJECT_ROOT)/flow/icg_liberty.tcl
+set icg_folder $::env(HANDOFF_WORK)/icg_liberty/$::env(HANDOFF_LIBRARY)
+file mkdir $icg_folder
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+    set lib [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+    if {$group eq "SEQ"} {
+      set lib [write_liberty_icg_fixed $lib $icg_folder]
+    }
+    read_liberty $lib
   }
 }
 foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} {

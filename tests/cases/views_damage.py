@@ -8,14 +8,16 @@ from pathlib import Path
 
 source, target = Path(sys.argv[1]), Path(sys.argv[2])
 lef_name = "alnus_agg.lef"
-if not (source / lef_name).is_file():
-    sys.exit(f"views damage: no {lef_name} in {source}")
+model_name = "alnus_agg_scan_shift_SS.lib"
+for name in (lef_name, model_name):
+    if not (source / name).is_file():
+        sys.exit(f"views damage: no {name} in {source}")
 shutil.rmtree(target, ignore_errors=True)
 target.mkdir(parents=True)
 
-# every view but the LEF unchanged
+# every view but the LEF and one model unchanged
 for path in source.iterdir():
-    if path.is_file() and path.name != lef_name:
+    if path.is_file() and path.name not in (lef_name, model_name):
         os.link(path, target / path.name)
 
 text = (source / lef_name).read_text()
@@ -47,3 +49,18 @@ if (removed[1], moved[1], blocked[1]) != (1, 1, 1):
 (target / lef_name).write_text(text)
 print(f"views damage: {target / lef_name} without msg_in_tdata[5], frag_in_tvalid on the north edge, "
       "an M7 obstruction over the track at 0.016 um")
+
+# the timing arcs of scan_in[0] taken out of the shift model at SS
+model = (source / model_name).read_text()
+pin = re.search(r'    pin\("scan_in\[0\]"\) \{\n.*?\n    \}\n', model, re.S)
+if pin is None:
+    sys.exit(f"views damage: no pin scan_in[0] in {model_name}")
+arcs = re.findall(r"      timing\(\) \{\n.*?\n      \}\n", pin.group(0), re.S)
+if not arcs:
+    sys.exit(f"views damage: scan_in[0] has no arc in {model_name}")
+stripped = pin.group(0)
+for arc in arcs:
+    stripped = stripped.replace(arc, "")
+(target / model_name).write_text(model.replace(pin.group(0), stripped))
+kinds = [re.search(r"timing_type : (\w+)", arc).group(1) for arc in arcs]
+print(f"views damage: {target / model_name} without the arcs of scan_in[0] ({', '.join(kinds)})")
