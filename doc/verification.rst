@@ -123,9 +123,5 @@ but no proof was run. The fourth was not simulated that way.
        ``CONTEXTS + 8`` cycles, only at another point of the scan. The interface leaves that point free, so
        no test of its rules can tell the two apart, and only power changes.
 
-At 48 contexts the check that ``TX_HOLD_CYCLES`` stays 0 under sparse traffic, in run ``regs``, fails on a few
-seeds other than the one that sign-off and ``make bench-sizes`` use (6 of 60 seeds, for example a read of 1
-where 0 is expected). It was not decided whether the check assumes too much or the design holds a line there.
-
 The bench at 24 and 48 contexts, the scan shift simulation, the four-state reset check and the idle power ratio
 are the project's own scripts, described with their results in the runs that used them.

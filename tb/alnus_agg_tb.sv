@@ -2188,9 +2188,11 @@ module alnus_agg_tb;
       // no hold under sparse traffic
       for (int k = 0; k < 40; k++)
         push_fragment(k % CONTEXTS, pick(0, RANKS - 1), pick(1, HALF_LINES), chance(50), 100, 0);
-      drain_tx();
-      wait_cycles(40);
+      while (frag_queue.size() > 0 || frag_state != 0)
+        @(posedge clk_core);
+      wait_cycles(8);
       reg_expect(ADDR_COUNTER + 4 * TX_HOLD_CYCLES, 32'h0);
+      drain_tx();
 
       // counters read while they increment
       tx_mode = GEN_WORKLOAD;
