@@ -53,7 +53,11 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/floorplan_post_pdn.tcl
 export M7_RESERVED_PERIOD = 3
 
 # placement
+# Global placement stops at 20% overflow and leaves the rest to legalization. Run to the
+# default 10%, it spread every unit over the die (run route-11: 4,671 repair buffers after
+# placement against 1,954, and setup at -1,049.6 ps after the tree).
 export PLACE_DENSITY = 0.60
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_scan_enable.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/restore_scan_enable.tcl
