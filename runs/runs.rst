@@ -199,6 +199,16 @@ with macros, in um2.
      - 0 (router)
      - --
      - eco-1
+   * - route-11
+     - 7a708c0 (age-close RTL)
+     - ``make signoff`` from an empty build, stopped in the tree's repair: global placement converged and spread every unit over the die
+     - -411 (after the tree, in repair)
+     - -308,007
+     - --
+     - --
+     - --
+     - --
+     - route-11
    * - sh-1
      - 95ef417 with ``flow/icg_liberty.tcl`` in the shift hold stage (trial)
      - the shift hold stage alone on route-9's tree database, stopped by its own functional setup check
