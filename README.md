@@ -25,7 +25,7 @@ The design is not signed off. Route-10's sign-off run passed 25 checks and ended
 "SIGNOFF OPEN alnus_agg (not signed off): 25 passed; open: slack, electrical": setup, hold (`slack`) and the
 slew of 26 scan-enable pins (`electrical`) stay open, and every other class passes, IR drop, port skew and
 the outline goal included. The clock report meets the divider path and the gate spread, and misses
-insertion and skew at SS. The RTL was frozen at commit 7b46680; the change after it, with its reason, is in
+insertion and skew at SS. The RTL was frozen at commit 7b46680; the changes after it, with their reasons, are in
 the specification's section "RTL freeze". Each figure names the run that made it (records in `runs/`); bench
 figures are from the sign-off run of route-10.
 
@@ -51,8 +51,8 @@ figures are from the sign-off run of route-10.
 | routing and decks, sign-off | no violation | 0 router violations, no deck marker outside the stock classes, LVS by tracing passes | route-10 |
 | RTL against netlist, sign-off | proved | passes | route-10, sign-off `rtl` |
 | size | about 50,000 placed instances, 24 to 48 contexts | 61,206 cells in the synthesized netlist, 88,606 placed cells after the tree and repair, at 32 contexts | route-10 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | sign-off `mutants` |
-| coverage | 90% of lines and branches | 99.5% and 99.5% | sign-off `coverage`, in CI |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 (the survivors and their reasons are in the verification plan) | sign-off `mutants` at commit b39e5a8 |
+| coverage | 90% of lines and branches | 99.5% and 99.5% | sign-off `coverage` at commit b39e5a8, in CI |
 | scan shift through every chain | every chain | 16 chains of 1,398 or 1,399 flops, no wrong bit, on the routed netlist | route-10, `make scan-shift` |
 | no unknown control output after reset | four-state run | none | `make four-state` |
 
@@ -65,8 +65,24 @@ database ends
 
 ### After release 1.2
 
+The RTL changed after release 1.2: the age of an open half now saturates instead of reading modulo 256 ticks
+(specification, sections "Context update" and "RTL freeze"), and bench run `regs` checks age closes under
+`AGE_LIMIT` 254 and 255 and after a limit written on a half that has been open for 4,491 cycles. Those checks
+fail on the RTL of release 1.2 at 32 and 48 contexts and pass now at 24, 32 and 48. The changed RTL has not
+yet been carried to GDS and sign-off, so the figures of the table above, which are route-10's, belong to the
+RTL before the change. Route-11, `make signoff` of commit 7a708c0, was stopped in the tree stage: global
+placement ran to its target overflow and spread every unit over the die, and setup after the tree read
+-1,049.6 ps (record route-11). The flow now stops global placement at 20% overflow, where the earlier runs had
+ended (commit eb41a0e).
+
+The hand-off timing models now read the sequential libraries without the condition on the ICG clock arcs,
+so that the `scan_shift` models carry arcs for the ports whose registers sit behind clock gates, and
+`make check-views` requires a setup or hold arc on every clocked input and a clock-to-output arc on every
+clocked output of each model (`check-views-bad` removes the arcs of `scan_in[0]` and must fail). Both were
+tried on a placed database with estimated parasitics only, not yet on a routed one.
+
 Trial eco-1 (record eco-1) ran an ECO with detailed routing on route-10's routed database, outside `make
-signoff`: `make eco-route` (setup, slew, functional hold and shift-mode hold repairs on the extracted
+signoff`, with the scripts of commit 1c9abe0: `make eco-route` (setup, slew, functional hold and shift-mode hold repairs on the extracted
 parasitics, then the whole block routed again from its global routes) and `make eco-route-final`. Its
 `scan_shift` sessions read the kit's Liberty without the condition on the ICG clock arcs
 (`flow/icg_liberty.tcl`), as sign-off does; with the stock Liberty, OpenSTA leaves every register behind a clock
@@ -74,7 +90,8 @@ gate unclocked in shift, which is why the flow's shift hold stage never saw the 
 sign-off run met hold in both modes at every corner (worst +3.5 ps), left setup at -38.8 ps (the same gate-copy
 enables, the edit session's +5.1 ps after six pin swaps did not hold once routed) and 11 pins over the slew
 limit at SS (26 in route-10), and passed `lvs`, `equiv`, `rtl`, `drc`, `routing` and `ir`; `record` failed only
-because its hold figure is not route-10's. These scripts are committed after the release and are not yet part of `make signoff`.
+because its hold figure is not route-10's. These scripts (`make eco-route`, `make eco-route-final`) are not part
+of `make signoff` or CI.
 
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
 spread (`make clock-report`, `make clock-table`), free M7 tracks, top layer, SLVT share, outline and
@@ -94,12 +111,13 @@ No check of the sign-off command is open as a fault of the command itself.
 ## Building and testing
 
 The project needs these installed tools: the `signoff` command (the project's sign-off), OpenROAD with
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and
+Python 3 with its Tcl interface (tkinter), through which `make check-views` reads the constraints.
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after a check of the tools |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks (the goals, whose outline figure needs a layout, are judged by the full run); the flow through global placement with the floorplan, macro and supply checks; `signoff --early` on that database; the scan shift and four-state checks; and the floorplan, placement and four-state checks on their bad inputs, which must fail. It took 27 minutes on 8 threads at commit 1e4baa7, and 34 at 52d8073, 33 at e1f9daa, 32 at 091d98d, 33 at 2de3ff3 and 38 at 95ef417, each on 4 threads beside flow runs or a sign-off run, and 37 at 7c17917 on 4 threads |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks (the goals, whose outline figure needs a layout, are judged by the full run); the flow through global placement with the floorplan, macro and supply checks; `signoff --early` on that database; the scan shift and four-state checks; and the floorplan, placement and four-state checks on their bad inputs, which must fail. It took 27 minutes on 8 threads at commit 1e4baa7, and 34 at 52d8073, 33 at e1f9daa, 32 at 091d98d, 33 at 2de3ff3 and 38 at 95ef417, each on 4 threads beside flow runs or a sign-off run, 37 at 7c17917 on 4 threads, and 61 at 688d3ef on 4 threads beside a flow run |
 | `make bench-sizes` | the bench at 24 and 48 contexts |
 | `make idle-power` | the idle power ratio on a gate-level netlist |
 | `make handoff`, `make check-views` | the hand-off views from the routed database (GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC, scan chain table) and their read-back check; `check-views-bad` must fail |
