@@ -209,6 +209,16 @@ with macros, in um2.
      - --
      - --
      - route-11
+   * - route-12
+     - eb41a0e (global placement to 20% overflow)
+     - ``make signoff`` from an empty build, not finished: in the hold repair after global routing when the work was landed
+     - +2 (after the tree, placement estimate)
+     - --
+     - -35 (global route, in repair)
+     - --
+     - --
+     - --
+     - route-12
    * - sh-1
      - 95ef417 with ``flow/icg_liberty.tcl`` in the shift hold stage (trial)
      - the shift hold stage alone on route-9's tree database, stopped by its own functional setup check

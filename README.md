@@ -73,7 +73,9 @@ yet been carried to GDS and sign-off, so the figures of the table above, which a
 RTL before the change. Route-11, `make signoff` of commit 7a708c0, was stopped in the tree stage: global
 placement ran to its target overflow and spread every unit over the die, and setup after the tree read
 -1,049.6 ps (record route-11). The flow now stops global placement at 20% overflow, where the earlier runs had
-ended (commit eb41a0e).
+ended (commit eb41a0e). Route-12, `make signoff` of that commit, got the compact placement and a tree of
+route-9's size back (setup +1.8 ps after the tree on the placement estimate), but it was still in the hold
+repair after global routing when this work was landed, so it has no routed figure (record route-12).
 
 The hand-off timing models now read the sequential libraries without the condition on the ICG clock arcs,
 so that the `scan_shift` models carry arcs for the ports whose registers sit behind clock gates, and
