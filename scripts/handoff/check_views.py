@@ -650,7 +650,7 @@ def read_constraints(path):
                 raise tkinter.TclError(str(error))
         return call
 
-    # the sign-off helper that the SDC sources needs a timing graph; its at_mean_arrival
+    # the sign-off procedures that the SDC sources need a timing graph; their at_mean_arrival
     # stands in here with the clock alone
     commands = {
         "get_ports": get_ports, "get_pins": objects("pin"), "get_cells": objects("cell"), "get_nets": objects("net"),
