@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. ``runs/signoff.csv`` is generated: the sign-off command
-writes it with ``--record`` (last from run route-10, which left it as route-9 wrote it), and it is not edited by hand. Setup figures are at SS with 5% derates and the
+writes it with ``--record`` (last from run route-13), and it is not edited by hand. Setup figures are at SS with 5% derates and the
 uncertainty in, hold at FF. Placed figures use ideal clocks and estimated wires. Area is the standard-cell area
 with macros, in um2.
 
@@ -219,6 +219,16 @@ with macros, in um2.
      - --
      - --
      - route-12
+   * - route-13
+     - e91e211 (the flow and RTL of eb41a0e)
+     - ``make signoff`` on route-12's stages through the tree, kept by their stamps: global routing to GDS, full sign-off, own checks
+     - -49
+     - -289
+     - -44 (``scan_shift`` at SS); -13 in ``func`` at FF
+     - 0
+     - 0 (router); 0 (deck)
+     - 15,652 (cells only, sign-off)
+     - route-13
    * - sh-1
      - 95ef417 with ``flow/icg_liberty.tcl`` in the shift hold stage (trial)
      - the shift hold stage alone on route-9's tree database, stopped by its own functional setup check
