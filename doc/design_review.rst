@@ -81,7 +81,8 @@ those of route-10, which rebuilt route-9's routed database byte for byte from an
        route-8), its clock pin left out of the skew figure.
      - ``make clock-report`` at every corner (run route-1: 620 ps through the divider at SS and 407 ps at FF,
        with 29 clock nets unextracted; run route-2: 420.0 ps at SS, a fail at the limit, and 277.4 ps at FF; run
-       route-9: 371.0 ps at SS, a pass); run cts-stock-1 showed the fault with the stock tree
+       route-9: 371.0 ps at SS, a pass; run route-13: 413.1 ps at SS, a pass); run cts-stock-1 showed the fault
+       with the stock tree
    * - DR-11
      - Root multiplexer, regional ICG and a fine ICG reach about 415 ps of insertion against 350; ungated
        handshake registers beside gated data registers sit about 70 ps apart.
@@ -91,7 +92,9 @@ those of route-10, which rebuilt route-9's routed database byte for byte from an
      - ``make clock-report`` and sign-off ``clocks`` (run route-1: insertion 754 ps at SS against 350, gate
        spread 11 ps, port registers up to 56 ps from the mean against 47; run route-2: insertion 554.8 ps,
        skew 195.8 ps, gate spread 12.8 ps, port registers up to 129.3 ps from the mean; run route-9: insertion
-       414.1 ps and skew 95.5 ps at SS, gate spread 12.7 ps, port registers within the window); not met
+       414.1 ps and skew 95.5 ps at SS, gate spread 12.7 ps, port registers within the window; run route-13:
+       insertion 495.5 ps and skew 178.7 ps at SS, gate spread 26.9 ps, port registers within the window); not
+       met
    * - DR-12
      - A path between regions loses the skew and the unshared-clock derate, about 760 ps of 870, and about 470 ps
        after a macro read.

@@ -6,10 +6,9 @@ document gives the NIC's physical and logic designers what they need to place, c
 the macro. Ports and registers are defined in the Alnus-AGG interface document, and the design behind them in
 the Alnus-AGG specification.
 
-The block is not signed off. The views described here are built from the routed database of release 1.2, which
-run route-10 rebuilt from an empty build byte for byte equal to the database of run route-9; the open items are
-listed in the release notes. Every figure that a run produced stands in the table of section Figures, marked
-with its run; a figure marked route-9 is route-10's as well.
+The block is not signed off. The views described here are built from the routed database of release 1.3, run
+route-13; the open items are listed in the release notes. Every figure that a run produced stands in the table
+of section Figures, marked with its run.
 
 Views
 -----
@@ -254,7 +253,7 @@ routed database.
 Sign-off status
 ---------------
 
-Sign-off times both modes at SS, TT and FF, with extracted parasitics and 5% OCV. In run route-9, 25 checks
+Sign-off times both modes at SS, TT and FF, with extracted parasitics and 5% OCV. In run route-13, 25 checks
 passed: the testbench on the RTL and on the synthesized and final netlists, coverage, mutants, the final
 netlist against the synthesized one and against the RTL, netlist structure, clock-domain crossings, placement,
 macros, the supply grid and static IR drop, routing, power, DRC, LVS by tracing, the corners, the parasitics,
@@ -265,19 +264,19 @@ project's goals, and the design and lock checks. These did not:
    :header-rows: 1
 
    * - check
-     - miss in run route-9
+     - miss in run route-13
    * - setup and hold slack
      - setup at SS in ``func``, hold at FF in ``func``, hold at SS, TT and FF in ``scan_shift``
    * - electrical
-     - signal slew over 320 ps on 26 scan-enable pins
+     - signal slew over 320 ps on 15 pins (one staging entry data net and four hold cell outputs)
 
-The block's own checks add insertion delay and skew, which miss (section Figures), and the divider path, the
-gate spread, the reserved tracks, outline, utilization, SLVT share and scan shift, which pass.
+The block's own checks add insertion delay, skew and the gate spread, which miss (section Figures), and the
+divider path, the reserved tracks, outline, utilization, SLVT share and scan shift, which pass.
 
 Figures
 -------
 
-Pin positions were read from the LEF of route-4 and of route-9 where the table says so. The floorplan, pin and
+Pin positions were read from the LEF of route-4 and of route-13 where the table says so. The floorplan, pin and
 grid scripts place them the same way at the frozen outline.
 
 .. list-table::
@@ -288,13 +287,13 @@ grid scripts place them the same way at the frozen outline.
      - run
    * - die
      - 378.000 x 151.200 um
-     - route-9, ``make check-layout``
+     - route-13, ``make check-layout``
    * - ``clk_core`` pin
      - M5, 189.036 um from the west edge on the south edge
-     - route-9, LEF
+     - route-13, LEF
    * - ``frag_in`` pins
      - 525 on M5, south edge, 128.460 to 182.796 um
-     - route-4 (count 525 in route-9's LEF)
+     - route-4 (count 525 in route-13's LEF)
    * - ``rank_out`` pins
      - 532 on M5, south edge, 302.412 to 357.420 um
      - route-4
@@ -303,7 +302,7 @@ grid scripts place them the same way at the frozen outline.
      - route-4
    * - ``msg_in`` pins
      - 521 on M5, north edge, 302.988 to 356.940 um
-     - route-4 (count 521 in route-9's LEF)
+     - route-4 (count 521 in route-13's LEF)
    * - scan and reset pins
      - 37 on M4, west edge, 61.836 to 68.748 um from the south edge
      - route-4
@@ -312,43 +311,47 @@ grid scripts place them the same way at the frozen outline.
      - route-4
    * - supply straps
      - VDD 17 on M9 and 7 on M8, VSS 18 on M9 and 7 on M8
-     - route-9, LEF
+     - route-13, LEF
    * - reserved M7 tracks
      - 1,969 of 5,906, free across the block
-     - route-9, ``make check-layout`` and ``make check-views``
+     - route-13, ``make check-layout`` and ``make check-views``
    * - mean ``clk_core`` arrival at the registers, SS / TT / FF
-     - 324.0 / 255.7 / 220.0 ps
-     - route-9, sign-off's parasitics and constraints, one corner per session
+     - 328.9 / 260.9 / 225.4 ps
+     - route-13, sign-off's parasitics and constraints, one corner per session
    * - mean ``clk_ctl`` arrival at the registers, SS / TT / FF
-     - 333.9 / 259.4 / 219.8 ps
-     - route-9, sign-off's parasitics and constraints, one corner per session
+     - 375.3 / 294.1 / 250.9 ps
+     - route-13, sign-off's parasitics and constraints, one corner per session
    * - mean ``clk_core`` arrival from the pin without a driving cell, as in the models, SS / TT / FF
-     - 316.3 / 250.4 / 216.2 ps
-     - route-9, ``make handoff``
+     - 321.2 / 255.5 / 221.6 ps
+     - route-13, ``make handoff``
    * - longest ``clk_core`` insertion delay, SS / FF
-     - 414.1 / 305.5 ps (limit 350)
-     - route-9, ``make clock-report``
+     - 495.5 / 365.0 ps (limit 350)
+     - route-13, ``make clock-report``
    * - insertion delay through the divider, SS
-     - 371.0 ps (limit 420)
-     - route-9, ``make clock-report``
+     - 413.1 ps (limit 420)
+     - route-13, ``make clock-report``
    * - ``clk_core`` skew with macro clock pins, SS / FF
-     - 95.5 / 89.7 ps (limit 80)
-     - route-9, ``make clock-report``
+     - 178.7 / 152.3 ps (limit 80)
+     - route-13, ``make clock-report``
    * - worst setup slack, ``func`` at SS
-     - -38.9 ps
-     - route-9, sign-off
+     - -48.6 ps
+     - route-13, sign-off
    * - worst hold slack, ``func`` at FF
-     - -1.4 ps
-     - route-9, sign-off
+     - -13.1 ps
+     - route-13, sign-off
    * - worst hold slack, ``scan_shift`` at FF
-     - -17.3 ps
-     - route-9, sign-off
+     - -44.0 ps
+     - route-13, sign-off
    * - workload power, TT
-     - 146.1 mW, macros included (an estimate from the abstract SRAM views)
-     - route-9, sign-off
+     - 146.8 mW, macros included (an estimate from the abstract SRAM views)
+     - route-13, sign-off
    * - static IR drop
-     - 2.58% VDD, 2.14% VSS (limit 3%, an estimate with the macro power of section Supplies and IR drop)
-     - route-9, sign-off
+     - 2.58% VDD, 2.32% VSS (limit 3%, an estimate with the macro power of section Supplies and IR drop)
+     - route-13, sign-off
    * - scan chains
-     - 16 chains of 1,397 to 1,399 flops, 22,371 in all, one lockup latch each
-     - route-9, ``make handoff`` and ``make check-views``
+     - 16 chains of 1,401 to 1,403 flops, 22,437 in all, one lockup latch each
+     - route-13, ``make handoff`` and ``make check-views``
+   * - clocked ports with a timing arc in the models, at SS, TT and FF
+     - ``func``: all 1,046 inputs and 1,053 outputs on ``clk_core``; ``scan_shift``: all 1,096 inputs and 1,109
+       outputs on ``clk_scan``
+     - route-13, ``make check-views``

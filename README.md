@@ -7,93 +7,75 @@ of per-rank slots. On receive it splits arriving messages back into per-rank lin
 AXI4-Lite register file on the divided clock, full scan and a planned clock trunk with four regional gates. It is
 implemented flat as one level, `alnus_agg`.
 
-![Routed layout, run route-9](runs/route-9.png)
+![Routed layout, run route-13](runs/route-13.png)
 
-Routed layout of run route-9: macros grey, flops colored by the regional gate that clocks them (orange transmit
+Routed layout of run route-13: macros grey, flops colored by the regional gate that clocks them (orange transmit
 control, green bank group 0, teal bank group 1, purple receive, red ungated, blue `clk_ctl`).
 
 ## Targets and results
 
-Release 1.2 is commit 6f6fca8, which added the run record route-10. Route-10 is
-`make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` in a fresh clone of commit 95ef417 with an empty `build/`,
-run once from synthesis to the project's own checks; the commits after 95ef417 that the release includes
-change documents and records only. It rebuilt route-9's final database byte for byte, so the picture above,
-taken of route-9, is route-10's too. Release 1.1 (commit 2de3ff3) was the same database, released from route-9,
-which had been resumed after a fix of the tree stage; release 1.0 was commit eff1366, from route-8's database.
+Release 1.3 is commit 6948176, which added the run record route-13. Route-13 is
+`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a fresh clone of commit e91e211, whose flow, constraints
+and RTL are those of commit eb41a0e. Its synthesis, floorplan, placement and tree are the stages of route-12,
+which ran the same commit from an empty build and was stopped in global routing; the stage stamps found their
+inputs unchanged in content and kept them, and route-13 ran global routing, detailed routing, the ECO, GDS,
+sign-off and the project's checks. The commits after e91e211 that the release includes change documents and
+records only. Release 1.2 (commit 6f6fca8, run route-10) held the RTL from before the age change of the
+specification's section "RTL freeze".
 
-The design is not signed off. Route-10's sign-off run passed 25 checks and ended
+The design is not signed off. Route-13's sign-off run passed 25 checks and ended
 "SIGNOFF OPEN alnus_agg (not signed off): 25 passed; open: slack, electrical": setup, hold (`slack`) and the
-slew of 26 scan-enable pins (`electrical`) stay open, and every other class passes, IR drop, port skew and
-the outline goal included. The clock report meets the divider path and the gate spread, and misses
-insertion and skew at SS. The RTL was frozen at commit 7b46680; the changes after it, with their reasons, are in
-the specification's section "RTL freeze". Each figure names the run that made it (records in `runs/`); bench
-figures are from the sign-off run of route-10.
+slew of 15 pins (`electrical`) stay open, and every other class passes, IR drop, port skew and the outline
+goal included. The clock report meets the divider path and misses insertion, skew and the gate spread at SS.
+The RTL was frozen at commit 7b46680; the changes after it, with their reasons, are in the specification's
+section "RTL freeze". Each figure names the run that made it (records in `runs/`); bench figures are from the
+sign-off run of route-13.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, both modes, sign-off | no violation | -38.9 ps in `func` (17 endpoints, enables of fine gate copies), after the ECO's 84 threshold swaps; -37.5 ps in route-8 | route-10 |
-| hold at SS, TT and FF, both modes, sign-off | no violation | `func`: -1.4 ps at FF (2 endpoints); `scan_shift`: -11.7 ps at SS, -17.3 ps at FF (18 and 24 endpoints, AXI4-Lite inputs and `scan_in[1]` into the register file); -93.4 ps in route-8 | route-10 |
+| setup at SS, both modes, sign-off | no violation | -48.6 ps in `func` (16 endpoints, enables of fine gate copies), after the ECO's 161 threshold swaps; -38.9 ps in route-10 | route-13 |
+| hold at SS, TT and FF, both modes, sign-off | no violation | `func`: -13.1 ps at FF (27 endpoints, into the message output buffer); `scan_shift`: -44.9 ps at SS, -44.0 ps at FF (13 and 50 endpoints, AXI4-Lite inputs and `scan_in[1]` into the register file); -17.3 ps in route-10 | route-13 |
 | transmit throughput, sustained workload | at least 85 lines per 100 cycles | 93.8 (92.7 at 24 contexts, 97.0 at 48) | bench `test=workload`, `make bench-sizes` |
 | receive throughput, sustained workload | at least 85 lines per 100 cycles | 100.0 | bench `test=workload` |
 | header latency at an idle `msg_out` | at most 9 cycles | 7 | bench `test=latency` |
 | even nodes only, one node only | at least 85 lines per 100 cycles | 100.0, 100.0 | bench `test=order` |
-| insertion delay to every `clk_core` sink, at SS | 350 ps | 414.1 ps (341.2 at TT, 305.5 at FF); 484.9 ps in route-8 | route-10, `make clock-report` |
-| insertion through the divider, at SS | 420 ps | 371.0 ps (243.4 at FF): pass | route-10, `make clock-report` |
-| skew across `clk_core` with macro clock pins | 80 ps | 95.5 ps at SS (89.9 at TT, 89.7 at FF); 136.2 ps in route-8 | route-10, `make clock-report` |
-| spread of the trunk at the four regional gates | 20 ps | 12.7 ps at SS, 11.1 at FF | route-10, `make clock-report` |
-| port registers from the mean arrival, clock pin slew, sign-off | 47 ps, 60 ps at TT | pass | route-10, sign-off `clocks` |
-| signal slew, capacitance and fanout, sign-off | 320 ps | 26 pins over, worst 346.8 ps (scan-enable nets of the message output buffer and the gate copies) | route-10, sign-off `electrical` |
-| idle standard-cell power over workload | at most 15% | 9.88% at TT on the routed SPEF (5.39 of 54.54 mW, clock 4.08 mW idle; 10.83% in route-8, with 30.38 mW in the workload, a rise whose cause was not traced); macro power, an estimate from the abstract SRAM views, left out | route-10, `make idle-power` |
-| static IR drop, sign-off | at most 3% per rail | 2.58% VDD (18.1 mV), 2.14% VSS (15.0 mV) (estimate: macro power from the specification on the abstract views) | route-10 |
-| SLVT share of instances | at most 35% | 10.6% (9,431 of 88,606) | route-10, `make check-layout` |
-| outline and utilization | 2.5:1, 54% at the start, die at most 57,154 um2 (frozen 378.0 x 151.2 um) | 378.0 x 151.2 um (57,154 um2), 55.8% placed, 61.3% routed | route-10, `make check-floorplan`, `make check-layout` |
-| every third M7 track free, no signal above M7 | reserved across the block | 1,969 of 5,906 tracks free; none above M7 | route-10, `make check-layout` |
-| routing and decks, sign-off | no violation | 0 router violations, no deck marker outside the stock classes, LVS by tracing passes | route-10 |
-| RTL against netlist, sign-off | proved | passes | route-10, sign-off `rtl` |
-| size | about 50,000 placed instances, 24 to 48 contexts | 61,206 cells in the synthesized netlist, 88,606 placed cells after the tree and repair, at 32 contexts | route-10 |
+| insertion delay to every `clk_core` sink, at SS | 350 ps | 495.5 ps (408.7 at TT, 365.0 at FF); 414.1 ps in route-10 | route-13, `make clock-report` |
+| insertion through the divider, at SS | 420 ps | 413.1 ps (275.1 at FF): pass | route-13, `make clock-report` |
+| skew across `clk_core` with macro clock pins | 80 ps | 178.7 ps at SS (160.5 at TT, 152.3 at FF); 95.5 ps in route-10 | route-13, `make clock-report` |
+| spread of the trunk at the four regional gates | 20 ps | 26.9 ps at SS, 24.9 at FF; 12.7 ps in route-10 | route-13, `make clock-report` |
+| port registers from the mean arrival, clock pin slew, sign-off | 47 ps, 60 ps at TT | pass | route-13, sign-off `clocks` |
+| signal slew, capacitance and fanout, sign-off | 320 ps | 15 pins over, worst 358.2 ps (a staging entry data net and four hold cell outputs); 26 in route-10 | route-13, sign-off `electrical` |
+| idle standard-cell power over workload | at most 15% | 11.25% at TT on the routed SPEF (6.22 of 55.26 mW, clock 4.88 mW idle; 9.88% in route-10); macro power, an estimate from the abstract SRAM views, left out | route-13, `make idle-power` |
+| static IR drop, sign-off | at most 3% per rail | 2.58% VDD (18.0 mV), 2.32% VSS (16.2 mV) (estimate: macro power from the specification on the abstract views) | route-13 |
+| SLVT share of instances | at most 35% | 10.8% (9,630 of 88,762) | route-13, `make check-layout` |
+| outline and utilization | 2.5:1, 54% at the start, die at most 57,154 um2 (frozen 378.0 x 151.2 um) | 378.0 x 151.2 um (57,154 um2), 55.7% placed, 61.5% routed | route-13, `make check-floorplan`, `make check-layout` |
+| every third M7 track free, no signal above M7 | reserved across the block | 1,969 of 5,906 tracks free; none above M7 | route-13, `make check-layout` |
+| routing and decks, sign-off | no violation | 0 router violations, no deck marker outside the stock classes, LVS by tracing passes | route-13 |
+| RTL against netlist, sign-off | proved | passes | route-13, sign-off `rtl` |
+| size | about 50,000 placed instances, 24 to 48 contexts | 61,257 cells in the synthesized netlist, 88,762 placed cells after the tree and repairs, at 32 contexts | route-13 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 (the survivors and their reasons are in the verification plan) | sign-off `mutants` at commit b39e5a8 |
 | coverage | 90% of lines and branches | 99.5% and 99.5% | sign-off `coverage` at commit b39e5a8, in CI |
-| scan shift through every chain | every chain | 16 chains of 1,398 or 1,399 flops, no wrong bit, on the routed netlist | route-10, `make scan-shift` |
-| no unknown control output after reset | four-state run | none | `make four-state` |
+| scan shift through every chain | every chain | 16 chains of 1,401 to 1,403 flops, no wrong bit, on the routed netlist | route-13, `make scan-shift` |
+| no unknown control output after reset | four-state run | none | route-13, `make four-state` |
 
-Route-9's tree and the ECO's slew step are described in the specification's section "Timing closure" and in
-record route-9. Route-10's own checks ran after its sign-off run: `clock-report` failed (insertion and skew at
+Route-13's own checks ran after its sign-off run: `clock-report` failed (insertion, skew and the gate spread at
 SS), while `check-layout`, `check-floorplan`, `scan-shift`, `four-state`, `idle-power`, `handoff`, `check-views`
-and `risk-paths` passed. The release run (`signoff run signoff/alnus_agg.toml --release`) on route-10's
-database ends
-"SIGNOFF FAIL alnus_agg (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults", since the release bars admit no open item.
+and `risk-paths` passed. The release run (`signoff run signoff/alnus_agg.toml --release`) was not made on route-13's
+database. Record route-13 compares the run with route-10 and gives what is known of the larger
+skew of the routed tree.
 
-### After release 1.2
+The hand-off timing models read the sequential libraries without the condition on the ICG clock arcs, so
+that the `scan_shift` models carry arcs for the ports whose registers sit behind clock gates. On route-13's
+views `make check-views` found a setup or hold arc on every clocked input and a clock-to-output arc on every
+clocked output of each model (1,096 and 1,109 in each `scan_shift` model), and `make check-views-bad`, which
+also removes the arcs of `scan_in[0]` from the SS shift model, failed as it must.
 
-The RTL changed after release 1.2: the age of an open half now saturates instead of reading modulo 256 ticks
-(specification, sections "Context update" and "RTL freeze"), and bench run `regs` checks age closes under
-`AGE_LIMIT` 254 and 255 and after a limit written on a half that has been open for 4,491 cycles. Those checks
-fail on the RTL of release 1.2 at 32 and 48 contexts and pass now at 24, 32 and 48. The changed RTL has not
-yet been carried to GDS and sign-off, so the figures of the table above, which are route-10's, belong to the
-RTL before the change. Route-11, `make signoff` of commit 7a708c0, was stopped in the tree stage: global
-placement ran to its target overflow and spread every unit over the die, and setup after the tree read
--1,049.6 ps (record route-11). The flow now stops global placement at 20% overflow, where the earlier runs had
-ended (commit eb41a0e). Route-12, `make signoff` of that commit, got the compact placement and a tree of
-route-9's size back (setup +1.8 ps after the tree on the placement estimate), but it was still in the hold
-repair after global routing when this work was landed, so it has no routed figure (record route-12).
+### ECO with detailed routing, outside `make signoff`
 
-The hand-off timing models now read the sequential libraries without the condition on the ICG clock arcs,
-so that the `scan_shift` models carry arcs for the ports whose registers sit behind clock gates, and
-`make check-views` requires a setup or hold arc on every clocked input and a clock-to-output arc on every
-clocked output of each model (`check-views-bad` removes the arcs of `scan_in[0]` and must fail). Both were
-tried on a placed database with estimated parasitics only, not yet on a routed one.
-
-Trial eco-1 (record eco-1) ran an ECO with detailed routing on route-10's routed database, outside `make
-signoff`, with the scripts of commit 1c9abe0: `make eco-route` (setup, slew, functional hold and shift-mode hold repairs on the extracted
-parasitics, then the whole block routed again from its global routes) and `make eco-route-final`. Its
-`scan_shift` sessions read the kit's Liberty without the condition on the ICG clock arcs
-(`flow/icg_liberty.tcl`), as sign-off does; with the stock Liberty, OpenSTA leaves every register behind a clock
-gate unclocked in shift, which is why the flow's shift hold stage never saw the register file's misses. Its
-sign-off run met hold in both modes at every corner (worst +3.5 ps), left setup at -38.8 ps (the same gate-copy
-enables, the edit session's +5.1 ps after six pin swaps did not hold once routed) and 11 pins over the slew
-limit at SS (26 in route-10), and passed `lvs`, `equiv`, `rtl`, `drc`, `routing` and `ir`; `record` failed only
-because its hold figure is not route-10's. These scripts (`make eco-route`, `make eco-route-final`) are not part
-of `make signoff` or CI.
+`make eco-route` (setup, slew, functional hold and shift-mode hold repairs on the extracted parasitics, then
+the whole block routed again from its global routes) and `make eco-route-final` run on a routed database at
+commit 1c9abe0 and later, but are not part of `make signoff` or CI. Trial eco-1 ran them on route-10's
+database (record eco-1) and trial eco-2 on route-13's (record eco-2).
 
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
 spread (`make clock-report`, `make clock-table`), free M7 tracks, top layer, SLVT share, outline and
