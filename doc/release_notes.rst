@@ -18,9 +18,9 @@ arcs for the ports whose registers sit behind clock gates.
      - 6948176, which added the run record route-13
    * - flow run behind every figure
      - route-13, ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` in a fresh clone of commit e91e211, whose
-       flow, constraints and RTL are those of commit eb41a0e; synthesis to the tree are route-12's stages of
-       the same commit from an empty build, kept by the stage stamps, and global routing to the project's
-       checks ran in route-13. The later commits of the release change documents and records only.
+       flow, constraints and RTL are those of commit eb41a0e. The stages from synthesis to the tree are
+       route-12's, run on the same commit from an empty build and kept by the stage stamps; global routing to
+       the project's checks ran in route-13. The later commits of the release change documents and records only.
    * - sign-off verdict
      - ``SIGNOFF OPEN alnus_agg (not signed off): 25 passed; open: slack, electrical``, the last line of
        route-13's sign-off run. The release run (``--release``) was not made on this database.

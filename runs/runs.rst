@@ -229,6 +229,16 @@ with macros, in um2.
      - 0 (router); 0 (deck)
      - 15,652 (cells only, sign-off)
      - route-13
+   * - eco-2
+     - 205a3df (trial)
+     - ``make eco-route`` and ``make eco-route-final`` on route-13's routed database (after its threshold swaps), full sign-off
+     - -47
+     - -386
+     - -8 (``func`` and ``scan_shift`` at FF, 1 endpoint)
+     - --
+     - 0 (router); 1 (sign-off ``routing``, M4 corner spacing)
+     - --
+     - eco-2
    * - sh-1
      - 95ef417 with ``flow/icg_liberty.tcl`` in the shift hold stage (trial)
      - the shift hold stage alone on route-9's tree database, stopped by its own functional setup check

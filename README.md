@@ -75,7 +75,10 @@ also removes the arcs of `scan_in[0]` from the SS shift model, failed as it must
 `make eco-route` (setup, slew, functional hold and shift-mode hold repairs on the extracted parasitics, then
 the whole block routed again from its global routes) and `make eco-route-final` run on a routed database at
 commit 1c9abe0 and later, but are not part of `make signoff` or CI. Trial eco-1 ran them on route-10's
-database (record eco-1) and trial eco-2 on route-13's (record eco-2).
+database (record eco-1) and trial eco-2 on route-13's (record eco-2). On eco-2's database sign-off read hold
+-7.6 ps at FF on one endpoint (met at SS and TT in `scan_shift`), 2 pins over the slew limit and setup at -46.8
+ps, and its `routing` check failed on one M4 corner spacing marker that the router had not counted, so the
+release stays on route-13's database.
 
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
 spread (`make clock-report`, `make clock-table`), free M7 tracks, top layer, SLVT share, outline and
