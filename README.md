@@ -125,5 +125,5 @@ Python 3 with its Tcl interface (tkinter), through which `make check-views` read
 - `doc/design_review.rst`: the review of the plan and the test or run that covers each finding
 - `doc/verification.rst`: the bench, its runs, and the mutants that survive with their reasons
 - `doc/integration.rst`: what the NIC needs to place, clock, reset and time the macro
-- `doc/release_notes.rst`: what release 1.2 contains and what is open
+- `doc/release_notes.rst`: what release 1.3 contains and what is open
 - `runs/`: the table of runs and a record of each run that decided something
