@@ -7,8 +7,9 @@ the macro. Ports and registers are defined in the Alnus-AGG interface document, 
 the Alnus-AGG specification.
 
 The block is not signed off. The views described here are built from the routed database of release 1.3, run
-route-13; the open items are listed in the release notes. Every figure that a run produced stands in the table
-of section Figures, marked with its run.
+route-13, which run route-14 rebuilt from an empty build with the same sign-off figures. The open items are
+listed in the release notes. Every figure that a run produced stands in the table of section Figures, marked
+with its run.
 
 Views
 -----

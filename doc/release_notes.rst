@@ -21,9 +21,13 @@ arcs for the ports whose registers sit behind clock gates.
        flow, constraints and RTL are those of commit eb41a0e. The stages from synthesis to the tree are
        route-12's, run on the same commit from an empty build and kept by the stage stamps; global routing to
        the project's checks ran in route-13. The later commits of the release change documents and records only.
+       Route-14 ran the same command in a fresh clone of commit 163a219 with an empty build, and its sign-off
+       wrote the same record byte for byte (record route-14).
    * - sign-off verdict
      - ``SIGNOFF OPEN alnus_agg (not signed off): 25 passed; open: slack, electrical``, the last line of
-       route-13's sign-off run. The release run (``--release``) was not made on this database.
+       route-13's sign-off run. The release run (``--release``) on route-14's database ended ``SIGNOFF FAIL
+       alnus_agg (not signed off): 26 passed; failed: slack, electrical``, and its record check passed (24 of
+       24 items against route-13's record).
 
 Contents
 --------
@@ -91,8 +95,10 @@ clock report are worse and the count of pins over the slew limit is lower (recor
        the gates (route-4), the flow's own tree below the gates (route-5), fine-gate copies per cluster
        (route-8) and feed lines without extra repeaters with the divider on the root net (route-9, best so
        far at 414.1, 95.5 and 12.7 ps). Route-13's tree read like route-9's on the placement estimate
-       (latest leaf 425.7 ps, gates within 8.3 ps) and departed from it once routed; the cause was not
-       traced.
+       (latest leaf 425.7 ps, gates within 8.3 ps) and departed from it once routed. On the latest sink
+       the wires add 96.8 ps against that estimate, because the arms that leave the hub to the west and
+       several feed and region nets are routed round the trunk's band and round macros (record route-14).
+       Why the router takes these detours was not found.
 
 Known weak points
 -----------------

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. ``runs/signoff.csv`` is generated: the sign-off command
-writes it with ``--record`` (last from run route-13), and it is not edited by hand. Setup figures are at SS with 5% derates and the
+writes it with ``--record`` (last from run route-14, byte for byte as route-13 wrote it), and it is not edited
+by hand. Setup figures are at SS with 5% derates and the
 uncertainty in, hold at FF. Placed figures use ideal clocks and estimated wires. Area is the standard-cell area
 with macros, in um2.
 
@@ -239,6 +240,16 @@ with macros, in um2.
      - 0 (router); 1 (sign-off ``routing``, M4 corner spacing)
      - --
      - eco-2
+   * - route-14
+     - 163a219 (the flow and RTL of eb41a0e)
+     - ``make signoff`` from an empty build: every stage, full sign-off, own checks; route-13's figures
+     - -49
+     - -289
+     - -44 (``scan_shift`` at SS); -13 in ``func`` at FF
+     - 0
+     - 0 (router); 0 (deck)
+     - 15,652 (cells only, sign-off)
+     - route-14
    * - sh-1
      - 95ef417 with ``flow/icg_liberty.tcl`` in the shift hold stage (trial)
      - the shift hold stage alone on route-9's tree database, stopped by its own functional setup check

@@ -20,8 +20,10 @@ and RTL are those of commit eb41a0e. Its synthesis, floorplan, placement and tre
 which ran the same commit from an empty build and was stopped in global routing; the stage stamps found their
 inputs unchanged in content and kept them, and route-13 ran global routing, detailed routing, the ECO, GDS,
 sign-off and the project's checks. The commits after e91e211 that the release includes change documents and
-records only. Release 1.2 (commit 6f6fca8, run route-10) held the RTL from before the age change of the
-specification's section "RTL freeze".
+records only. Route-14 ran the same command in a fresh clone of commit 163a219 with an empty build: every
+stage ran, with route-12's and route-13's figures wherever they were compared, and its sign-off wrote
+`runs/signoff.csv` byte for byte as route-13's had. Release 1.2 (commit 6f6fca8, run route-10) held the RTL from before the age change of
+the specification's section "RTL freeze".
 
 The design is not signed off. Route-13's sign-off run passed 25 checks and ended
 "SIGNOFF OPEN alnus_agg (not signed off): 25 passed; open: slack, electrical": setup, hold (`slack`) and the
@@ -60,9 +62,14 @@ sign-off run of route-13.
 
 Route-13's own checks ran after its sign-off run: `clock-report` failed (insertion, skew and the gate spread at
 SS), while `check-layout`, `check-floorplan`, `scan-shift`, `four-state`, `idle-power`, `handoff`, `check-views`
-and `risk-paths` passed. The release run (`signoff run signoff/alnus_agg.toml --release`) was not made on route-13's
-database. Record route-13 compares the run with route-10 and gives what is known of the larger
-skew of the routed tree.
+and `risk-paths` passed, as they did again in route-14. The release run
+(`signoff run signoff/alnus_agg.toml --release`) on route-14's database ended "SIGNOFF FAIL alnus_agg (not
+signed off): 26 passed; failed: slack, electrical", and its record check passed (24 of 24 items against
+`runs/signoff.csv`). Record route-13 compares the run with route-10. Record route-14 follows the latest sink up
+the routed tree: the trunk arms that leave the hub to the west and several feed and region nets are
+routed out of the trunk's band and round macros, up to twice their half-perimeter, which adds 96.8 ps of wire
+delay to that sink against the estimate the tree was balanced on. Why the router takes these detours was not
+found.
 
 The hand-off timing models read the sequential libraries without the condition on the ICG clock arcs, so
 that the `scan_shift` models carry arcs for the ports whose registers sit behind clock gates. On route-13's
