@@ -130,9 +130,19 @@ Over the whole tree, the clock nets hold 76.6 mm of routed wire against 59.0 mm 
 of more than 20 um are routed at more than 1.5 times their half-perimeter. The routed database has no
 routing obstruction besides the M7 reserve and the macros' own on M1 to M4, and M6 is not full where the
 detours start: across x = 130, 150, 170 and 195 um between y 72 and 81 um, 41 to 58 wires cross on about
-141 tracks, with no supply strap among them. Why the global router took these detours for clock nets, which it
-keeps on M5 and M6, was not found. The next tree run should first test guided or pre-routed arms to the west
-and a balance of the leaves on global-route parasitics. Neither was tried here.
+141 tracks, with no supply strap among them. The detours are already in the global router's guides
+(``clock_arm_bank0``: M5 up to y 99.8 um, M6 west at y 99.2 um).
+
+Three one-off global routing sessions on route-14's tree database (pin access and ``global_route`` with the
+flow's arguments, 4 threads each, no repair) tested two candidate causes. With the flow's clock layers (M5 and
+M6), the westward arms, the feeds and the region net above detoured as in the flow. With clock nets allowed on
+M2 to M7, and with the trunk's non-default rule removed from its 8 nets, they still detoured, some on other
+paths (the bank group 0 arm 102.6 um in both, down to y 51 um; the region net 131.1 and 96.9 um). The clock
+layer range and the double spacing are therefore not the cause. These sessions did not reproduce the flow's
+global route exactly (1,074,528 um of wire with the flow's layers, against 1,063,339 um in the flow), so they
+differ from the flow's session in some setting that was not found, and they compare only qualitatively. Why
+the global router takes these detours was not found. The next tree run should test guided or pre-routed arms
+to the west and a balance of the leaves on global-route parasitics. Neither was tried here.
 
 Not checked here: route-10's database was not available, so its tree, which routed within 12.7 ps at the
 gates, could not be traced the same way.
