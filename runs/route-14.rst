@@ -135,7 +135,9 @@ detours start: across x = 130, 150, 170 and 195 um between y 72 and 81 um, 41 to
 
 Three one-off global routing sessions on route-14's tree database (pin access and ``global_route`` with the
 flow's arguments, 4 threads each, no repair) tested two candidate causes. With the flow's clock layers (M5 and
-M6), the westward arms, the feeds and the region net above detoured as in the flow. With clock nets allowed on
+M6), the westward arms, the second feed and the region net above detoured much as in the flow (bank group 0
+arm 84.4 um, its tap 102.6 um, ``tx_control`` arm 109.4 um, region net 128.8 um), while the first feed ran
+straight (44.5 um). With clock nets allowed on
 M2 to M7, and with the trunk's non-default rule removed from its 8 nets, they still detoured, some on other
 paths (the bank group 0 arm 102.6 um in both, down to y 51 um; the region net 131.1 and 96.9 um). The clock
 layer range and the double spacing are therefore not the cause. These sessions did not reproduce the flow's
