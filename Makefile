@@ -28,7 +28,7 @@ GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl
 PLACE_INPUTS = flow/resize_scan_enable.tcl flow/restore_scan_enable.tcl
 CTS_INPUTS = flow/cts_trunk.tcl flow/cts_leaf.tcl flow/clock_repeaters.tcl flow/trunk_restore.tcl flow/cts_skew.tcl flow/post_cts.tcl flow/trunk_report.tcl \
 	flow/shift_hold.tcl constraints/func.sdc constraints/scan_shift.sdc
-ROUTE_INPUTS = flow/global_route.tcl flow/global_route_post.tcl
+ROUTE_INPUTS = flow/global_route.tcl flow/clock_reroute.tcl flow/global_route_post.tcl
 ECO_INPUTS = flow/eco_setup.tcl flow/eco_slew_report.tcl constraints/func.sdc
 FINAL_INPUTS = flow/final_layer_rc.tcl
 

@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/clock_reroute.tcl
+
 # slew and capacitance repair on global-route parasitics, without the timing repair of the
 # stock flow: in run route-1 the router's detours left 352 pins over the slew limit (long
 # scan and data nets), while the stock setup and hold repair at this stage took 80 minutes
