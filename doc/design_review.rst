@@ -4,8 +4,7 @@ Alnus-AGG design review
 The plan was reviewed before design work by readers who had no part in it and got only the requirements and the
 plan. Each row gives the failing case they worked through, its severity, the fix now in the specification, and the
 test or run that covers it. Rows R-01 to R-06 come from a second reading of the plan and the requirements, in
-which nothing was run. Bench runs are named by their ``+test`` argument. Figures of run route-9 are also
-those of route-10, which rebuilt route-9's routed database byte for byte from an empty build.
+which nothing was run. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -79,22 +78,18 @@ those of route-10, which rebuilt route-9's routed database byte for byte from an
      - serious
      - The divider is clocked from the root net ahead of the hub buffer (from the trunk hub up to run
        route-8), its clock pin left out of the skew figure.
-     - ``make clock-report`` at every corner (run route-1: 620 ps through the divider at SS and 407 ps at FF,
-       with 29 clock nets unextracted; run route-2: 420.0 ps at SS, a fail at the limit, and 277.4 ps at FF; run
-       route-9: 371.0 ps at SS, a pass; run route-13: 413.1 ps at SS, a pass); run cts-stock-1 showed the fault
-       with the stock tree
+     - ``make clock-report`` at every corner (run route-2, with the divider on the trunk hub: 420.0 ps at SS, a
+       fail at the limit; run route-15: 401.8 ps at SS and 264.3 ps at FF, a pass); run cts-stock-1 showed the
+       fault with the stock tree
    * - DR-11
      - Root multiplexer, regional ICG and a fine ICG reach about 415 ps of insertion against 350; ungated
        handshake registers beside gated data registers sit about 70 ps apart.
      - serious
      - Budget of 150 ps to a regional gate, 35 ps through it and 165 ps below it; SLVT trunk allowed; every
        register of a stream buffer behind one gate level.
-     - ``make clock-report`` and sign-off ``clocks`` (run route-1: insertion 754 ps at SS against 350, gate
-       spread 11 ps, port registers up to 56 ps from the mean against 47; run route-2: insertion 554.8 ps,
-       skew 195.8 ps, gate spread 12.8 ps, port registers up to 129.3 ps from the mean; run route-9: insertion
-       414.1 ps and skew 95.5 ps at SS, gate spread 12.7 ps, port registers within the window; run route-13:
-       insertion 495.5 ps and skew 178.7 ps at SS, gate spread 26.9 ps, port registers within the window); not
-       met
+     - ``make clock-report`` and sign-off ``clocks`` (run route-15: insertion 458.2 ps and skew 146.1 ps at SS
+       against 350 and 80 ps, gate spread 10.9 ps, ``clk_core`` port registers up to 52.3 ps from the mean
+       against 47.05 ps); not met
    * - DR-12
      - A path between regions loses the skew and the unshared-clock derate, about 760 ps of 870, and about 470 ps
        after a macro read.

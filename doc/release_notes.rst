@@ -1,13 +1,12 @@
-Alnus-AGG release 1.3
+Alnus-AGG release 1.4
 =====================
 
-Release 1.3 delivers Alnus-AGG, the all-to-all aggregation engine of the 2x400G NIC, as a hard macro
+Release 1.4 delivers Alnus-AGG, the all-to-all aggregation engine of the 2x400G NIC, as a hard macro
 ``alnus_agg`` in ASAP7 for 1.0625 GHz at SS, with 32 node contexts, 14 SRAM macros, four 512-bit AXI4-Stream
-ports, an AXI4-Lite register file on the divided clock and full scan in 16 chains. It replaces release 1.2
-(commit 6f6fca8). Its RTL closes a half by age at its true age, saturating instead of reading modulo 256 ticks,
-so that halves close in their window at ``AGE_LIMIT`` 254 and 255 and after a limit is written on a half open
-for longer (specification, sections "Context update" and "RTL freeze"). Its ``scan_shift`` timing models carry
-arcs for the ports whose registers sit behind clock gates.
+ports, an AXI4-Lite register file on the divided clock and full scan in 16 chains. It replaces release 1.3
+(commit 6948176). Its RTL and constraints are release 1.3's. Its global routing routes every clock net again
+once the signal nets have settled and keeps a 10% routing reserve on M5 and M6, so that the trunk arms and
+the feeds below the regional gates are routed at about their length.
 
 .. list-table::
    :header-rows: 1
@@ -15,19 +14,15 @@ arcs for the ports whose registers sit behind clock gates.
    * - field
      - value
    * - release commit
-     - 6948176, which added the run record route-13
+     - RELEASE_COMMIT, which added the run record route-15
    * - flow run behind every figure
-     - route-13, ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` in a fresh clone of commit e91e211, whose
-       flow, constraints and RTL are those of commit eb41a0e. The stages from synthesis to the tree are
-       route-12's, run on the same commit from an empty build and kept by the stage stamps; global routing to
-       the project's checks ran in route-13. The later commits of the release change documents and records only.
-       Route-14 ran the same command in a fresh clone of commit 163a219 with an empty build, and its sign-off
-       wrote the same record byte for byte (record route-14).
+     - route-15, ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` in a clone of commit 0011047. The stages
+       from synthesis to the tree are route-14's, an empty-build run of commit 163a219 whose inputs to those
+       stages are the same in content, kept by the stage stamps; global routing to the project's checks ran in
+       route-15. The later commits of the release change documents and records only.
    * - sign-off verdict
-     - ``SIGNOFF OPEN alnus_agg (not signed off): 25 passed; open: slack, electrical``, the last line of
-       route-13's sign-off run. The release run (``--release``) on route-14's database ended ``SIGNOFF FAIL
-       alnus_agg (not signed off): 26 passed; failed: slack, electrical``, and its record check passed (24 of
-       24 items against route-13's record).
+     - ``SIGNOFF FAIL alnus_agg (not signed off): 24 passed; failed: clocks; open: slack, electrical``, the last
+       line of route-15's sign-off run.
 
 Contents
 --------
@@ -55,58 +50,51 @@ by ``make signoff`` and ``make handoff``.
 Sign-off status
 ---------------
 
-Release 1.3 is not signed off. It is released from the routed database of route-13 with the open items below,
-as the requirements allow for targets that three well-founded attempts have missed. Route-13's sign-off run
-passed 25 checks, among them IR drop, port skew and clock pin slew, the outline goal, the decks, LVS by tracing
-and the RTL comparison. Against release 1.2 (route-10, of the RTL before the age change), setup, hold and the
-clock report are worse and the count of pins over the slew limit is lower (record route-13).
+Release 1.4 is not signed off. It is released from the routed database of route-15 with the items below
+open. Route-15's sign-off run passed 24 checks, among them IR drop, the outline goal, the decks, LVS by
+tracing and the RTL comparison. The ``clocks`` check fails on two items that pass on release 1.3's layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 43 43
 
    * - item
-     - figure (route-13)
+     - figure (route-15)
      - cause and attempts
    * - slack
-     - setup -48.6 ps at SS in ``func`` (16 endpoints); hold -13.1 ps at FF in ``func`` (27 endpoints); hold
-       -44.9 ps at SS, -43.0 ps at TT and -44.0 ps at FF in ``scan_shift`` (13, 13 and 50 endpoints)
-     - The setup paths end at the enables of fine gate copies that the classifier's ``line_rank[4]`` launches
-       through the close decision of each context, the OR over the 32 contexts that gives the stall ``hold``,
-       and the classifier's ready, from which the fragment input buffer's gates take their enables. Gate
-       copies per cluster (tree-2, route-8) and the ECO's threshold swaps (route-8, route-9, route-13) were
-       tried; sizing on the routed database reached -16.9 ps on route-5 but needs a full detailed-routing
-       pass. The functional hold misses end in the message output buffer's body registers, on the ungated
-       branch, and start on the gated branches, whose routed arrivals spread 26.9 ps at the gates. The
-       shift-mode hold paths run from the AXI4-Lite inputs and ``scan_in[1]`` into the register file, whose
-       shift clock arrives after the mean that the input delays refer to. The flow's shift hold stage never
-       sees them, because its sessions read the kit's Liberty, in which a gate whose test enable is held at 1
-       passes no clock (record route-10).
+     - setup -0.95 ps at SS in ``func`` (1 endpoint); hold -13.1 ps at FF in ``func`` (27 endpoints); hold
+       -41.4 ps at SS, -39.6 ps at TT and -41.1 ps at FF in ``scan_shift`` (13, 13 and 50 endpoints)
+     - The setup path ends at the enable of a fine gate copy of the fragment input buffer. Gate copies per
+       cluster (tree-2, route-8) and the ECO's threshold swaps (route-8, route-9, route-13, route-15) were
+       tried. The functional hold misses end in the message output buffer's body registers, on the ungated
+       branch, and start in the staging buffer on a gated branch; they need buffers on the routed database,
+       which the threshold-only ECO cannot add. The shift-mode hold paths run from the AXI4-Lite inputs and
+       ``scan_in[2]`` into the register file, whose shift clock arrives after the mean that the input delays
+       refer to. The flow's shift hold stage never sees them, because its sessions read the kit's Liberty, in
+       which a gate whose test enable is held at 1 passes no clock (record route-10).
    * - electrical
-     - 15 pins over 320 ps at SS, worst 358.2 ps
-     - One net of 17 loads that a BUFx2 repeater drives into the staging buffer's entry data, and four nets
-       that HB4xp67 hold cells drive. Scan-enable buffers for the copies (route-7, route-8), a tighter slew
-       repair after global routing (route-8, route-9) and SLVT drivers in the ECO (route-9, route-13) were
-       tried. The threshold-only ECO cannot buffer a net.
+     - 1 pin over 320 ps at SS, 330.3 ps
+     - A staging buffer data net whose driver the ECO already moved to SLVT. Scan-enable buffers for the copies
+       (route-7, route-8), a tighter slew repair after global routing (route-8, route-9) and SLVT drivers in the
+       ECO (route-9, route-13, route-15) were tried. The threshold-only ECO cannot buffer a net.
+   * - clocks
+     - port skew 52.3 ps at SS in ``func`` against 47.05 (109 of 3,184 port registers); clock pin slew
+       60.088 ps against 60 at TT on 2 pins
+     - Both follow the routed clock wiring of route-15, on the tree of release 1.3, and were not traced yet.
    * - clock-report
-     - insertion 495.5 ps at SS against 350; skew 178.7 ps at SS against 80; gate spread 26.9 ps at SS
-       against 20; the divider path (413.1 ps against 420) passes
-     - Five structures were tried: the tree builder alone (route-3), the planned trunk with the builder below
-       the gates (route-4), the flow's own tree below the gates (route-5), fine-gate copies per cluster
-       (route-8) and feed lines without extra repeaters with the divider on the root net (route-9, best so
-       far at 414.1, 95.5 and 12.7 ps). Route-13's tree read like route-9's on the placement estimate
-       (latest leaf 425.7 ps, gates within 8.3 ps) and departed from it once routed. On the latest sink
-       the wires add 96.8 ps against that estimate, because the arms that leave the hub to the west and
-       several feed and region nets are routed round the trunk's band and round macros (record route-14).
-       Why the router takes these detours was not found.
+     - insertion 458.2 ps at SS against 350; skew 146.1 ps at SS against 80; the gate spread (10.9 ps) and the
+       divider path (401.8 ps against 420) pass
+     - Five tree structures were tried (route-3, route-4, route-5, route-8, route-9), and route-15 changed the
+       routing of the tree. The latest sinks lie below the bank group 0 gate, whose leaves spread from 340.0
+       to 458.2 ps at SS, against at most 406.4 ps in the other branches (record route-15).
 
 Known weak points
 -----------------
 
-- Insertion delay, skew and the gate spread miss their limits at SS (items clock-report, DR-10 and DR-11 of the
-  design review). The NIC balances against the block's mean arrival, which the integration notes give.
+- Insertion delay and skew miss their limits at SS (items clock-report, DR-10 and DR-11 of the design
+  review). The NIC balances against the block's mean arrival, which the integration notes give.
 - The post-tree hold repair adds about 15,000 buffers on the placement estimate, with its buffer cap raised
-  to 35%, and the hold repair after global routing about 2,300 more (database counts; the repairs' own
+  to 35%, and the hold repair after global routing about 2,400 more (database counts of route-15; the repairs' own
   messages give other numbers). Most of them drive scan-in pins (record route-10).
 - Shift-mode hold into the register file stays open. The scan shift test runs without cell delays, so it
   shows the chains correct in function only.
@@ -114,8 +102,8 @@ Known weak points
   clock gate whose test enable is held at 1 passes no clock, so registers behind clock gates are untimed
   there; sign-off and the hand-off models read the libraries without that condition.
 - The workload's standard-cell power rose from 30.38 mW (route-8) to 54.54 mW (route-9, route-10); the cause
-  was not traced, and route-8's database is no longer at hand. Route-13 reads 55.26 mW,
-  and an idle ratio of 11.25% against 9.88% in route-10 (``make idle-power``).
+  was not traced, and route-8's database is no longer at hand. Route-15 reads 54.62 mW and an idle ratio of
+  11.34% (``make idle-power``).
 - The macros have typical-only abstract views. Their timing is derated by 10%, and their power, which feeds
   the IR drop and the power figures, is an estimate.
 - The ECO on the routed database swaps threshold flavours only. The ECO with detailed routing (``make

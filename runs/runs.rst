@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. ``runs/signoff.csv`` is generated: the sign-off command
-writes it with ``--record`` (last from run route-14, byte for byte as route-13 wrote it), and it is not edited
+writes it with ``--record`` (last from run route-15), and it is not edited
 by hand. Setup figures are at SS with 5% derates and the
 uncertainty in, hold at FF. Placed figures use ideal clocks and estimated wires. Area is the standard-cell area
 with macros, in um2.
@@ -250,6 +250,16 @@ with macros, in um2.
      - 0 (router); 0 (deck)
      - 15,652 (cells only, sign-off)
      - route-14
+   * - route-15
+     - 0011047 (route-14's stages up to the tree)
+     - ``make signoff``: global routing with the clock nets routed again and a 10% reserve on M5 and M6, then every later stage, full sign-off, own checks
+     - -1
+     - -1
+     - -41 (``scan_shift`` at SS); -13 in ``func`` at FF
+     - 0
+     - 0 (router); 0 (deck)
+     - 15,593 (cells only, sign-off)
+     - route-15
    * - sh-1
      - 95ef417 with ``flow/icg_liberty.tcl`` in the shift hold stage (trial)
      - the shift hold stage alone on route-9's tree database, stopped by its own functional setup check

@@ -7,85 +7,74 @@ of per-rank slots. On receive it splits arriving messages back into per-rank lin
 AXI4-Lite register file on the divided clock, full scan and a planned clock trunk with four regional gates. It is
 implemented flat as one level, `alnus_agg`.
 
-![Routed layout, run route-13](runs/route-13.png)
+![Routed layout, run route-15](runs/route-15.png)
 
-Routed layout of run route-13: macros grey, flops colored by the regional gate that clocks them (orange transmit
+Routed layout of run route-15: macros grey, flops colored by the regional gate that clocks them (orange transmit
 control, green bank group 0, teal bank group 1, purple receive, red ungated, blue `clk_ctl`).
 
 ## Targets and results
 
-Release 1.3 is commit 6948176, which added the run record route-13. Route-13 is
-`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a fresh clone of commit e91e211, whose flow, constraints
-and RTL are those of commit eb41a0e. Its synthesis, floorplan, placement and tree are the stages of route-12,
-which ran the same commit from an empty build and was stopped in global routing; the stage stamps found their
-inputs unchanged in content and kept them, and route-13 ran global routing, detailed routing, the ECO, GDS,
-sign-off and the project's checks. The commits after e91e211 that the release includes change documents and
-records only. Route-14 ran the same command in a fresh clone of commit 163a219 with an empty build: every
-stage ran, with route-12's and route-13's figures wherever they were compared, and its sign-off wrote
-`runs/signoff.csv` byte for byte as route-13's had. Release 1.2 (commit 6f6fca8, run route-10) held the RTL from before the age change of
-the specification's section "RTL freeze".
+Release 1.4 is commit RELEASE_COMMIT, which added the run record route-15. Route-15 is
+`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clone of commit 0011047. Its synthesis, floorplan,
+placement and tree are the stages of route-14, which ran every stage of commit 163a219 from an empty build and
+whose inputs to those stages are the same in content, so the stage stamps kept them; global routing, detailed
+routing, the ECO, GDS, sign-off and the project's checks ran in route-15.
 
-The design is not signed off. Route-13's sign-off run passed 25 checks and ended
-"SIGNOFF OPEN alnus_agg (not signed off): 25 passed; open: slack, electrical": setup, hold (`slack`) and the
-slew of 15 pins (`electrical`) stay open, and every other class passes, IR drop, port skew and the outline
-goal included. The clock report meets the divider path and misses insertion, skew and the gate spread at SS.
-The RTL was frozen at commit 7b46680; the changes after it, with their reasons, are in the specification's
-section "RTL freeze". Each figure names the run that made it (records in `runs/`); bench figures are from the
-sign-off run of route-13.
+The design is not signed off. Route-15's sign-off run ended "SIGNOFF FAIL alnus_agg (not signed off): 24
+passed; failed: clocks; open: slack, electrical". Setup, hold (`slack`), the slew of one pin (`electrical`),
+and port skew and the clock pin slew of two pins at TT (`clocks`) miss, and every other class passes, IR drop
+and the outline goal included. The clock report meets the gate spread and the divider path and misses
+insertion and skew. Each miss stands in `signoff/pending` with its figure and cause. The RTL was frozen at
+commit 7b46680; the changes after it, with their reasons, are in the specification's section "RTL freeze".
+Each figure names the run that made it (records in `runs/`); bench figures are from the sign-off run of
+route-15.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, both modes, sign-off | no violation | -48.6 ps in `func` (16 endpoints, enables of fine gate copies), after the ECO's 161 threshold swaps; -38.9 ps in route-10 | route-13 |
-| hold at SS, TT and FF, both modes, sign-off | no violation | `func`: -13.1 ps at FF (27 endpoints, into the message output buffer); `scan_shift`: -44.9 ps at SS, -44.0 ps at FF (13 and 50 endpoints, AXI4-Lite inputs and `scan_in[1]` into the register file); -17.3 ps in route-10 | route-13 |
+| setup at SS, both modes, sign-off | no violation | -0.95 ps in `func` (1 endpoint, the enable of a fine gate copy), after the ECO's 115 threshold swaps | route-15 |
+| hold at SS, TT and FF, both modes, sign-off | no violation | `func`: -13.1 ps at FF (27 endpoints, into the message output buffer); `scan_shift`: -41.4 ps at SS, -39.6 at TT, -41.1 at FF (13, 13 and 50 endpoints, AXI4-Lite inputs and `scan_in[2]` into the register file) | route-15 |
 | transmit throughput, sustained workload | at least 85 lines per 100 cycles | 93.8 (92.7 at 24 contexts, 97.0 at 48) | bench `test=workload`, `make bench-sizes` |
 | receive throughput, sustained workload | at least 85 lines per 100 cycles | 100.0 | bench `test=workload` |
 | header latency at an idle `msg_out` | at most 9 cycles | 7 | bench `test=latency` |
 | even nodes only, one node only | at least 85 lines per 100 cycles | 100.0, 100.0 | bench `test=order` |
-| insertion delay to every `clk_core` sink, at SS | 350 ps | 495.5 ps (408.7 at TT, 365.0 at FF); 414.1 ps in route-10 | route-13, `make clock-report` |
-| insertion through the divider, at SS | 420 ps | 413.1 ps (275.1 at FF): pass | route-13, `make clock-report` |
-| skew across `clk_core` with macro clock pins | 80 ps | 178.7 ps at SS (160.5 at TT, 152.3 at FF); 95.5 ps in route-10 | route-13, `make clock-report` |
-| spread of the trunk at the four regional gates | 20 ps | 26.9 ps at SS, 24.9 at FF; 12.7 ps in route-10 | route-13, `make clock-report` |
-| port registers from the mean arrival, clock pin slew, sign-off | 47 ps, 60 ps at TT | pass | route-13, sign-off `clocks` |
-| signal slew, capacitance and fanout, sign-off | 320 ps | 15 pins over, worst 358.2 ps (a staging entry data net and four hold cell outputs); 26 in route-10 | route-13, sign-off `electrical` |
-| idle standard-cell power over workload | at most 15% | 11.25% at TT on the routed SPEF (6.22 of 55.26 mW, clock 4.88 mW idle; 9.88% in route-10); macro power, an estimate from the abstract SRAM views, left out | route-13, `make idle-power` |
-| static IR drop, sign-off | at most 3% per rail | 2.58% VDD (18.0 mV), 2.32% VSS (16.2 mV) (estimate: macro power from the specification on the abstract views) | route-13 |
-| SLVT share of instances | at most 35% | 10.8% (9,630 of 88,762) | route-13, `make check-layout` |
-| outline and utilization | 2.5:1, 54% at the start, die at most 57,154 um2 (frozen 378.0 x 151.2 um) | 378.0 x 151.2 um (57,154 um2), 55.7% placed, 61.5% routed | route-13, `make check-floorplan`, `make check-layout` |
-| every third M7 track free, no signal above M7 | reserved across the block | 1,969 of 5,906 tracks free; none above M7 | route-13, `make check-layout` |
-| routing and decks, sign-off | no violation | 0 router violations, no deck marker outside the stock classes, LVS by tracing passes | route-13 |
-| RTL against netlist, sign-off | proved | passes | route-13, sign-off `rtl` |
-| size | about 50,000 placed instances, 24 to 48 contexts | 61,257 cells in the synthesized netlist, 88,762 placed cells after the tree and repairs, at 32 contexts | route-13 |
+| insertion delay to every `clk_core` sink, at SS | 350 ps | 458.2 ps (377.3 at TT, 337.0 at FF) | route-15, `make clock-report` |
+| insertion through the divider, at SS | 420 ps | 401.8 ps (264.3 at FF): pass | route-15, `make clock-report` |
+| skew across `clk_core` with macro clock pins | 80 ps | 146.1 ps at SS (131.2 at TT, 128.5 at FF) | route-15, `make clock-report` |
+| spread of the trunk at the four regional gates | 20 ps | 10.9 ps at SS, 10.1 at TT, 9.9 at FF: pass | route-15, `make clock-report` |
+| port registers from the mean arrival, clock pin slew, sign-off | 47 ps, 60 ps at TT | 52.3 ps at SS in `func` (109 of 3,184 port registers over); 60.088 ps on 2 clock pins at TT | route-15, sign-off `clocks` |
+| signal slew, capacitance and fanout, sign-off | 320 ps | 1 pin over, 330.3 ps (a staging buffer data net) | route-15, sign-off `electrical` |
+| idle standard-cell power over workload | at most 15% | 11.34% at TT on the routed SPEF (6.19 of 54.62 mW, clock 4.86 mW idle); macro power, an estimate from the abstract SRAM views, left out | route-15, `make idle-power` |
+| static IR drop, sign-off | at most 3% per rail | 2.57% VDD (18.0 mV), 2.46% VSS (17.2 mV) (estimate: macro power from the specification on the abstract views) | route-15 |
+| SLVT share of instances | at most 35% | 10.8% (9,572 of 88,503) | route-15, `make check-layout` |
+| outline and utilization | 2.5:1, 54% at the start, die at most 57,154 um2 (frozen 378.0 x 151.2 um) | 378.0 x 151.2 um (57,154 um2), 55.7% placed, 61.4% routed | route-15, `make check-floorplan`, `make check-layout` |
+| every third M7 track free, no signal above M7 | reserved across the block | 1,969 of 5,906 tracks free; none above M7 | route-15, `make check-layout` |
+| routing and decks, sign-off | no violation | 0 router violations, no deck marker outside the stock classes, LVS by tracing passes | route-15 |
+| RTL against netlist, sign-off | proved | passes | route-15, sign-off `rtl` |
+| size | about 50,000 placed instances, 24 to 48 contexts | 61,257 cells in the synthesized netlist, 88,503 placed cells after the tree and repairs, at 32 contexts | route-15 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 (the survivors and their reasons are in the verification plan) | sign-off `mutants` at commit b39e5a8 |
 | coverage | 90% of lines and branches | 99.5% and 99.5% | sign-off `coverage` at commit b39e5a8, in CI |
-| scan shift through every chain | every chain | 16 chains of 1,401 to 1,403 flops, no wrong bit, on the routed netlist | route-13, `make scan-shift` |
-| no unknown control output after reset | four-state run | none | route-13, `make four-state` |
+| scan shift through every chain | every chain | 16 chains of 1,401 to 1,403 flops, no wrong bit, on the routed netlist | route-15, `make scan-shift` |
+| no unknown control output after reset | four-state run | none | route-15, `make four-state` |
 
-Route-13's own checks ran after its sign-off run: `clock-report` failed (insertion, skew and the gate spread at
-SS), while `check-layout`, `check-floorplan`, `scan-shift`, `four-state`, `idle-power`, `handoff`, `check-views`
-and `risk-paths` passed, as they did again in route-14. The release run
-(`signoff run signoff/alnus_agg.toml --release`) on route-14's database ended "SIGNOFF FAIL alnus_agg (not
-signed off): 26 passed; failed: slack, electrical", and its record check passed (24 of 24 items against
-`runs/signoff.csv`). Record route-13 compares the run with route-10. Record route-14 follows the latest sink up
-the routed tree: the trunk arms that leave the hub to the west and several feed and region nets are
-routed out of the trunk's band and round macros, up to twice their half-perimeter, which adds 96.8 ps of wire
-delay to that sink against the estimate the tree was balanced on. Why the router takes these detours was not
-found.
+Route-15's own checks ran after its sign-off run: `clock-report` failed (insertion and skew at SS), while
+`check-layout`, `check-floorplan`, `scan-shift`, `four-state`, `idle-power`, `handoff`, `check-views` and
+`risk-paths` passed. The hand-off timing models read the sequential libraries without the condition on the
+ICG clock arcs, so that the `scan_shift` models carry arcs for the ports whose registers sit behind clock
+gates. On route-15's views `make check-views` found a setup or hold arc on every clocked input and a
+clock-to-output arc on every clocked output of each model (1,096 and 1,109 in each `scan_shift` model,
+1,046 and 1,053 in each `func` model).
 
-The hand-off timing models read the sequential libraries without the condition on the ICG clock arcs, so
-that the `scan_shift` models carry arcs for the ports whose registers sit behind clock gates. On route-13's
-views `make check-views` found a setup or hold arc on every clocked input and a clock-to-output arc on every
-clocked output of each model (1,096 and 1,109 in each `scan_shift` model), and `make check-views-bad`, which
-also removes the arcs of `scan_in[0]` from the SS shift model, failed as it must.
+The clock nets are routed twice in global routing. After the first route, every clock driver is moved by one
+gcell and back inside two incremental routes (`flow/clock_reroute.tcl`), so that the router takes every clock
+net again once the signal nets have settled, and M5 and M6 keep a 10% routing reserve in place of the
+platform's 25%. Record route-15 gives the cause and the figures.
 
 ### ECO with detailed routing, outside `make signoff`
 
 `make eco-route` (setup, slew, functional hold and shift-mode hold repairs on the extracted parasitics, then
-the whole block routed again from its global routes) and `make eco-route-final` run on a routed database at
-commit 1c9abe0 and later, but are not part of `make signoff` or CI. Trial eco-1 ran them on route-10's
-database (record eco-1) and trial eco-2 on route-13's (record eco-2). On eco-2's database sign-off read hold
--7.6 ps at FF on one endpoint (met at SS and TT in `scan_shift`), 2 pins over the slew limit and setup at -46.8
-ps, and its `routing` check failed on one M4 corner spacing marker that the router had not counted, so the
-release stays on route-13's database.
+the whole block routed again from its global routes) and `make eco-route-final` are not part of
+`make signoff` or CI. They were last run at commit 205a3df, on route-13's routed database (trial eco-2,
+record eco-2), and were not run on route-15's layout.
 
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
 spread (`make clock-report`, `make clock-table`), free M7 tracks, top layer, SLVT share, outline and
