@@ -14,7 +14,7 @@ the feeds below the regional gates are routed at about their length.
    * - field
      - value
    * - release commit
-     - RELEASE_COMMIT, which added the run record route-15
+     - 608d179, which added the run record route-15
    * - flow run behind every figure
      - route-15, ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` in a clone of commit 0011047. The stages
        from synthesis to the tree are route-14's, an empty-build run of commit 163a219 whose inputs to those

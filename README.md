@@ -14,7 +14,7 @@ control, green bank group 0, teal bank group 1, purple receive, red ungated, blu
 
 ## Targets and results
 
-Release 1.4 is commit RELEASE_COMMIT, which added the run record route-15. Route-15 is
+Release 1.4 is commit 608d179, which added the run record route-15. Route-15 is
 `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clone of commit 0011047. Its synthesis, floorplan,
 placement and tree are the stages of route-14, which ran every stage of commit 163a219 from an empty build and
 whose inputs to those stages are the same in content, so the stage stamps kept them; global routing, detailed
