@@ -23,10 +23,15 @@ against 84.4, 102.6, 109.4 and 128.8 um with the signal nets). The detours there
 nets' demand, although the final route has no overflow.
 
 The staging macros' obstructions cover M1 to M4, so over the macros M6 is the only horizontal layer, and
-the trunk band runs across them at mid-height. The platform's 25% reserve on every layer leaves M6 there
-little room once the bank buses cross, and FastRoute detours nets while its first iterations overflow and
-keeps those detours after the overflow is gone. Its incremental mode reroutes only nets whose pins changed
-gcell, so moving a net's pins is the only way to make it route a net again.
+the trunk band runs across them at mid-height. The reading taken here, from the figures below rather than
+from the router's internals, is that the platform's 25% reserve on every layer leaves M6 there little room
+for the signal nets that cross the macros, that FastRoute detours nets while its first iterations overflow,
+and that it keeps those detours after the overflow is gone. Which signal nets take M6 over the macros was
+not traced. The incremental router took again only nets whose pins had moved: a disconnect and reconnect of
+each clock net's first pin rerouted no net, a move of every clock driver by one site (54 nm) rerouted 3,640
+of the 6,427 clock nets. The hook moves them by one gcell, so that every pin changes gcell; the count of
+nets that its incremental routes took is not printed (they run without ``-verbose``), so that every clock
+net was routed again is inferred from the move, not read.
 
 Two changes followed:
 
