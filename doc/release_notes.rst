@@ -22,7 +22,9 @@ the feeds below the regional gates are routed at about their length.
        route-15. The later commits of the release change documents and records only.
    * - sign-off verdict
      - ``SIGNOFF FAIL alnus_agg (not signed off): 24 passed; failed: clocks; open: slack, electrical``, the last
-       line of route-15's sign-off run.
+       line of route-15's sign-off run. The release run (``--release``) on route-15's database ended ``SIGNOFF
+       FAIL alnus_agg (not signed off): 25 passed; failed: slack, clocks, electrical``, and its record check
+       passed (24 of 24 items against route-15's record).
 
 Contents
 --------

@@ -116,6 +116,14 @@ Sign-off
 
 The tree stage is route-14's, so these follow the routed clock wiring. They were not traced in this run.
 
+The release run, ``signoff run signoff/alnus_agg.toml --release -j 10`` with its own output folder, ran on
+route-15's database beside CI and ended::
+
+    SIGNOFF FAIL alnus_agg (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable:
+    lock, frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check passed (24 of 24 items against ``runs/signoff.csv``).
+
 Every other class passed, among them ``lvs``, ``equiv``, ``rtl``, ``drc``, ``routing``, ``ir``, ``bench``,
 ``gatesim``, ``mutants`` and ``goals``.
 
