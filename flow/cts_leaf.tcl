@@ -5,6 +5,10 @@
 set leaf_sinks 28
 set leaf_span [dbu 20]
 set leaf_buffer BUFx4_ASAP7_75t_SL
+# a BUFx4 driving 28 registers over 51 um of wire gave 60.1 ps at their clock pins at TT,
+# over sign-off's 60 ps (record route-15), so groups above large_leaf sinks get a BUFx5
+set large_leaf_buffer BUFx5_ASAP7_75t_SL
+set large_leaf 20
 set macro_buffer BUFx12f_ASAP7_75t_SL
 set ::clock_leaf_nets {}
 
@@ -147,7 +151,8 @@ foreach inst $fine_gates {
   # leaf buffers
   set leaf_inputs {}
   foreach group $groups {
-    set buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer] clock_gate_leaf_$gate_buffers]
+    set master [expr {[llength $group] > $large_leaf ? $large_leaf_buffer : $leaf_buffer}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] clock_gate_leaf_$gate_buffers]
     place_at $buffer [free_spot {*}[group_centre $group]] 0
     set net [leaf_net clock_gate_leaf_$gate_buffers]
     move_loads $group $net
@@ -256,7 +261,10 @@ foreach root $leaf_roots {
     set groups [concat $groups [leaf_groups $registers $leaf_sinks $leaf_span]]
   }
   foreach group $groups {
-    set master [expr {[is_macro_clock [lindex $group 0]] ? $macro_buffer : $leaf_buffer}]
+    set master [expr {[llength $group] > $large_leaf ? $large_leaf_buffer : $leaf_buffer}]
+    if {[is_macro_clock [lindex $group 0]]} {
+      set master $macro_buffer
+    }
     set buffer [odb::dbInst_create $block [$db findMaster $master] clock_leaf_buffer_$buffers]
     place_at $buffer [free_spot {*}[group_centre $group]] 0
     set net [leaf_net clock_leaf_$buffers]
@@ -287,21 +295,20 @@ set cluster_count 0
 set region_count 0
 set feed_count 0
 
+# repeaters are spaced along the straight line from the root to the line's end, not along an
+# x-first path. Every branch root sits in the trunk's band across the staging macros, where
+# M6 is the only horizontal clock layer; x-first lines ran their first legs in that band
+# side by side, and the router took them round at up to 2.6 times their length (record
+# route-16)
 proc feed_points {from to step} {
   lassign $from x0 y0
   lassign $to x1 y1
-  set leg_x [expr {abs($x1 - $x0)}]
-  set length [expr {$leg_x + abs($y1 - $y0)}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {$length / $step}]
   set points [list $from]
   for {set index 1} {$index <= $count} {incr index} {
-    set walked [expr {$index * $length / ($count + 1)}]
-    if {$walked <= $leg_x} {
-      lappend points [list [expr {$x0 + ($x1 > $x0 ? $walked : -$walked)}] $y0]
-    } else {
-      set rest [expr {$walked - $leg_x}]
-      lappend points [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
-    }
+    set part [expr {double($index) / ($count + 1)}]
+    lappend points [list [expr {round($x0 + $part * ($x1 - $x0))}] [expr {round($y0 + $part * ($y1 - $y0))}]]
   }
   return $points
 }
