@@ -79,7 +79,7 @@ which nothing was run. Bench runs are named by their ``+test`` argument.
      - The divider is clocked from the root net ahead of the hub buffer (from the trunk hub up to run
        route-8), its clock pin left out of the skew figure.
      - ``make clock-report`` at every corner (run route-2, with the divider on the trunk hub: 420.0 ps at SS, a
-       fail at the limit; run route-15: 401.8 ps at SS and 264.3 ps at FF, a pass); run cts-stock-1 showed the
+       fail at the limit; run route-16: 381.6 ps at SS and 248.9 ps at FF, a pass); run cts-stock-1 showed the
        fault with the stock tree
    * - DR-11
      - Root multiplexer, regional ICG and a fine ICG reach about 415 ps of insertion against 350; ungated
@@ -87,9 +87,9 @@ which nothing was run. Bench runs are named by their ``+test`` argument.
      - serious
      - Budget of 150 ps to a regional gate, 35 ps through it and 165 ps below it; SLVT trunk allowed; every
        register of a stream buffer behind one gate level.
-     - ``make clock-report`` and sign-off ``clocks`` (run route-15: insertion 458.2 ps and skew 146.1 ps at SS
-       against 350 and 80 ps, gate spread 10.9 ps, ``clk_core`` port registers up to 52.3 ps from the mean
-       against 47.05 ps); not met
+     - ``make clock-report`` and sign-off ``clocks`` (run route-16: insertion 389.9 ps and skew 85.7 ps at SS
+       against 350 and 80 ps, both met at TT and FF, gate spread 2.9 ps, ``clk_core`` port registers up to
+       29.4 ps from the mean against 47.05 ps); not met at SS
    * - DR-12
      - A path between regions loses the skew and the unshared-clock derate, about 760 ps of 870, and about 470 ps
        after a macro read.

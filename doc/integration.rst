@@ -6,9 +6,8 @@ document gives the NIC's physical and logic designers what they need to place, c
 the macro. Ports and registers are defined in the Alnus-AGG interface document, and the design behind them in
 the Alnus-AGG specification.
 
-The block is not signed off. The views described here are built from the routed database of release 1.4, run
-route-15, whose stages from synthesis to the clock tree were run by route-14 from the same inputs. The open
-items are listed in the release notes. Every figure that a run produced stands in the table of section
+The block is not signed off. The views described here are built from the routed database of release 1.5, run
+route-16, which ran every stage from an empty build. The open items are listed in the release notes. Every figure that a run produced stands in the table of section
 Figures, marked with its run.
 
 Views
@@ -254,26 +253,21 @@ routed database.
 Sign-off status
 ---------------
 
-Sign-off times both modes at SS, TT and FF, with extracted parasitics and 5% OCV. In run route-15, 24 checks
-passed: the testbench on the RTL and on the synthesized and final netlists, coverage, mutants, the final
-netlist against the synthesized one and against the RTL, netlist structure, clock-domain crossings, placement,
-macros, the supply grid and static IR drop, routing, power, DRC, LVS by tracing, the corners, the parasitics,
-the constraints (budgets, coverage of every path, exceptions), the project's goals, the block's size and the
-design check. These did not pass:
+Sign-off times both modes at SS, TT and FF, with extracted parasitics and 5% OCV. In run route-16, every check
+but one passed: the testbench on the RTL and on the synthesized and final netlists, coverage, mutants, the
+final netlist against the synthesized one and against the RTL, netlist structure, clock-domain crossings,
+placement, macros, the supply grid and static IR drop, routing, power, DRC, LVS by tracing, the corners, the
+parasitics, port skew and clock pin slew, signal slew and capacitance, the constraints (budgets, coverage of
+every path, exceptions), the project's goals, the block's size and the design check. This did not pass:
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - miss in run route-15
-   * - port registers and clock pin slew (failed)
-     - ``clk_core`` port registers at SS in ``func`` up to 52.3 ps from the mean arrival against 47.05 ps, 109 of
-       3,184 over; clock pin slew at TT 60.088 ps against 60 ps on 2 of 22,459 pins, in both modes
+     - miss in run route-16
    * - setup and hold slack (open)
-     - setup at SS in ``func`` (1 endpoint), hold at FF in ``func`` (27 endpoints), hold at SS, TT and FF in
-       ``scan_shift`` (13, 13 and 50 endpoints)
-   * - electrical (open)
-     - signal slew over 320 ps at SS on 1 pin, 330.3 ps on the output of a staging buffer register
+     - setup at SS in ``func`` (2 endpoints), hold at FF in ``func`` (89 endpoints), hold at SS, TT and FF in
+       ``scan_shift`` (12, 12 and 112 endpoints)
 
 The block's own checks add insertion delay and skew, which miss (section Figures), and the gate spread, the
 divider path, the reserved tracks, outline, utilization, SLVT share, scan shift, the four-state reset run, the
@@ -282,7 +276,7 @@ idle power ratio and the views, which pass.
 Figures
 -------
 
-Pin positions were read from the LEF of route-15.
+Pin positions were read from the LEF of route-16.
 
 .. list-table::
    :header-rows: 1
@@ -292,74 +286,74 @@ Pin positions were read from the LEF of route-15.
      - run
    * - die
      - 378.000 x 151.200 um
-     - route-15, ``make check-layout``
+     - route-16, ``make check-layout``
    * - ``clk_core`` pin
      - M5, 189.036 um from the west edge on the south edge
-     - route-15, LEF
+     - route-16, LEF
    * - ``frag_in`` pins
      - 525 on M5, south edge, 124.908 to 185.868 um
-     - route-15, LEF
+     - route-16, LEF
    * - ``rank_out`` pins
      - 532 on M5, south edge, 302.412 to 357.420 um
-     - route-15, LEF
+     - route-16, LEF
    * - ``msg_out`` pins
      - 521 on M5, north edge, 125.292 to 185.868 um
-     - route-15, LEF
+     - route-16, LEF
    * - ``msg_in`` pins
      - 521 on M5, north edge, 302.988 to 356.940 um
-     - route-15, LEF
+     - route-16, LEF
    * - scan and reset pins
      - 37 on M4, west edge, 61.836 to 68.748 um from the south edge
-     - route-15, LEF
+     - route-16, LEF
    * - ``ctl_phase`` and AXI4-Lite pins
      - 107 on M4, west edge, 68.940 to 89.292 um from the south edge
-     - route-15, LEF
+     - route-16, LEF
    * - supply straps
      - VDD 17 on M9 and 7 on M8, VSS 18 on M9 and 7 on M8
-     - route-15, LEF
+     - route-16, LEF
    * - reserved M7 tracks
      - 1,969 of 5,906, free across the block
-     - route-15, ``make check-layout`` and ``make check-views``
+     - route-16, ``make check-layout`` and ``make check-views``
    * - mean ``clk_core`` arrival at the registers, SS / TT / FF
-     - 322.9 / 255.4 / 220.2 ps
-     - route-15, sign-off ``clocks``
+     - 308.7 / 242.7 / 208.2 ps
+     - route-16, sign-off ``clocks``
    * - mean ``clk_ctl`` arrival at the registers, SS / TT / FF
-     - 364.0 / 283.2 / 240.3 ps
-     - route-15, sign-off ``clocks``
+     - 349.6 / 270.4 / 228.4 ps
+     - route-16, sign-off ``clocks``
    * - mean ``clk_core`` arrival from the pin without a driving cell, as in the models, SS / TT / FF
-     - 315.3 / 250.1 / 216.5 ps
-     - route-15, ``make handoff``
+     - 301.0 / 237.4 / 204.3 ps
+     - route-16, ``make handoff``
    * - longest ``clk_core`` insertion delay, SS / TT / FF
-     - 458.2 / 377.3 / 337.0 ps (limit 350)
-     - route-15, ``make clock-report``
+     - 389.9 / 306.1 / 262.4 ps (limit 350)
+     - route-16, ``make clock-report``
    * - insertion delay through the divider, SS
-     - 401.8 ps (limit 420)
-     - route-15, ``make clock-report``
+     - 381.6 ps (limit 420)
+     - route-16, ``make clock-report``
    * - ``clk_core`` skew with macro clock pins, SS / TT / FF
-     - 146.1 / 131.2 / 128.5 ps (limit 80)
-     - route-15, ``make clock-report``
+     - 85.7 / 68.1 / 59.4 ps (limit 80)
+     - route-16, ``make clock-report``
    * - spread of the clock at the four regional gates, SS
-     - 10.9 ps (limit 20)
-     - route-15, ``make clock-report``
+     - 2.9 ps (limit 20)
+     - route-16, ``make clock-report``
    * - worst setup slack, ``func`` at SS
-     - -0.95 ps
-     - route-15, sign-off
+     - -6.7 ps
+     - route-16, sign-off
    * - worst hold slack, ``func`` at FF
-     - -13.1 ps
-     - route-15, sign-off
+     - -11.9 ps
+     - route-16, sign-off
    * - worst hold slack, ``scan_shift`` at SS / TT / FF
-     - -41.4 / -39.6 / -41.1 ps
-     - route-15, sign-off
+     - -38.7 / -39.2 / -39.5 ps
+     - route-16, sign-off
    * - workload power, TT
-     - 146.1 mW, macros included (an estimate from the abstract SRAM views)
-     - route-15, sign-off
+     - 144.2 mW, macros included (an estimate from the abstract SRAM views)
+     - route-16, sign-off
    * - static IR drop
-     - 2.57% VDD, 2.46% VSS (limit 3%, an estimate with the macro power of section Supplies and IR drop)
-     - route-15, sign-off
+     - 2.57% VDD, 2.33% VSS (limit 3%, an estimate with the macro power of section Supplies and IR drop)
+     - route-16, sign-off
    * - scan chains
      - 16 chains of 1,401 to 1,403 flops, 22,437 in all, one lockup latch each
-     - route-15, ``make handoff`` and ``make check-views``
+     - route-16, ``make handoff`` and ``make check-views``
    * - clocked ports with a timing arc in the models, at SS, TT and FF
      - ``func``: all 1,046 inputs and 1,053 outputs on ``clk_core``; ``scan_shift``: all 1,096 inputs and 1,109
        outputs on ``clk_scan``
-     - route-15, ``make check-views``
+     - route-16, ``make check-views``

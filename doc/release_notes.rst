@@ -1,12 +1,13 @@
-Alnus-AGG release 1.4
+Alnus-AGG release 1.5
 =====================
 
-Release 1.4 delivers Alnus-AGG, the all-to-all aggregation engine of the 2x400G NIC, as a hard macro
+Release 1.5 delivers Alnus-AGG, the all-to-all aggregation engine of the 2x400G NIC, as a hard macro
 ``alnus_agg`` in ASAP7 for 1.0625 GHz at SS, with 32 node contexts, 14 SRAM macros, four 512-bit AXI4-Stream
-ports, an AXI4-Lite register file on the divided clock and full scan in 16 chains. It replaces release 1.3
-(commit 6948176). Its RTL and constraints are release 1.3's. Its global routing routes every clock net again
-once the signal nets have settled and keeps a 10% routing reserve on M5 and M6, so that the trunk arms and
-the feeds below the regional gates are routed at about their length.
+ports, an AXI4-Lite register file on the divided clock and full scan in 16 chains. It replaces release 1.4
+(commit 608d179). Its RTL and constraints are release 1.4's. Its clock tree places the repeaters of each feed
+line below the regional gates along the straight line to the line's end, so that the lines no longer run side
+by side in the trunk's band across the staging macros, and leaf groups above 20 registers get a stronger leaf
+buffer.
 
 .. list-table::
    :header-rows: 1
@@ -14,17 +15,17 @@ the feeds below the regional gates are routed at about their length.
    * - field
      - value
    * - release commit
-     - 608d179, which added the run record route-15
+     - RELEASE_COMMIT, which added the run record route-16
    * - flow run behind every figure
-     - route-15, ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` in a clone of commit 0011047. The stages
-       from synthesis to the tree are route-14's, an empty-build run of commit 163a219 whose inputs to those
-       stages are the same in content, kept by the stage stamps; global routing to the project's checks ran in
-       route-15. The later commits of the release change documents and records only.
+     - route-16, ``make signoff NUM_CORES=11 SIGNOFF_ARGS=--record`` in a fresh clone of commit b57b8a1 with an
+       empty ``build/``, every stage from synthesis to the project's checks. The later commits of the release
+       change documents, records and the list of open items only.
    * - sign-off verdict
-     - ``SIGNOFF FAIL alnus_agg (not signed off): 24 passed; failed: clocks; open: slack, electrical``, the last
-       line of route-15's sign-off run. The release run (``--release``) on route-15's database ended ``SIGNOFF
-       FAIL alnus_agg (not signed off): 25 passed; failed: slack, clocks, electrical``, and its record check
-       passed (24 of 24 items against route-15's record).
+     - ``SIGNOFF FAIL alnus_agg (not signed off): 24 passed; failed: clocks, electrical; open: slack``, the last
+       line of route-16's sign-off run, where ``clocks`` and ``electrical`` failed only on pending rows with
+       nothing left under them; the rows were removed. The release run
+       (``--release``) on route-16's database ended ``SIGNOFF FAIL alnus_agg (not signed off): 27 passed;
+       failed: slack``, and its record check passed (24 of 24 items against route-16's record).
 
 Contents
 --------
@@ -52,60 +53,53 @@ by ``make signoff`` and ``make handoff``.
 Sign-off status
 ---------------
 
-Release 1.4 is not signed off. It is released from the routed database of route-15 with the items below
-open. Route-15's sign-off run passed 24 checks, among them IR drop, the outline goal, the decks, LVS by
-tracing and the RTL comparison. The ``clocks`` check fails on two items that pass on release 1.3's layout.
+Release 1.5 is not signed off. It is released from the routed database of route-16 with the items below
+open. The release run on route-16's database passed every other check, among them ``clocks`` (port skew and clock pin slew),
+``electrical``, IR drop, the outline goal, the decks, LVS by tracing and the RTL comparison.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 43 43
 
    * - item
-     - figure (route-15)
+     - figure (route-16)
      - cause and attempts
    * - slack
-     - setup -0.95 ps at SS in ``func`` (1 endpoint); hold -13.1 ps at FF in ``func`` (27 endpoints); hold
-       -41.4 ps at SS, -39.6 ps at TT and -41.1 ps at FF in ``scan_shift`` (13, 13 and 50 endpoints)
-     - The setup path ends at the enable of a fine gate copy of the fragment input buffer. Gate copies per
-       cluster (tree-2, route-8) and the ECO's threshold swaps (route-8, route-9, route-13, route-15) were
-       tried. The functional hold misses end in the message output buffer's body registers, on the ungated
-       branch, and start in the staging buffer on a gated branch; they need buffers on the routed database,
-       which the threshold-only ECO cannot add. The shift-mode hold paths run from the AXI4-Lite inputs and
-       ``scan_in[2]`` into the register file, whose shift clock arrives after the mean that the input delays
-       refer to. The flow's shift hold stage never sees them, because its sessions read the kit's Liberty, in
-       which a gate whose test enable is held at 1 passes no clock (record route-10).
-   * - electrical
-     - 1 pin over 320 ps at SS, 330.3 ps
-     - A staging buffer data net whose driver the ECO already moved to SLVT. Scan-enable buffers for the copies
-       (route-7, route-8), a tighter slew repair after global routing (route-8, route-9) and SLVT drivers in the
-       ECO (route-9, route-13, route-15) were tried. The threshold-only ECO cannot buffer a net.
-   * - clocks
-     - port skew 52.3 ps at SS in ``func`` against 47.05 (109 of 3,184 port registers); clock pin slew
-       60.088 ps against 60 at TT on 2 pins
-     - Both follow the routed clock wiring of route-15, on the tree of release 1.3, and were not traced yet.
+     - setup -6.7 ps at SS in ``func`` (2 endpoints); hold -11.9 ps at FF in ``func`` (89 endpoints); hold
+       -38.7 ps at SS, -39.2 ps at TT and -39.5 ps at FF in ``scan_shift`` (12, 12 and 112 endpoints)
+     - The setup paths end at the enables of a fine gate copy of the fragment input buffer and start at the
+       classifier's ``line_rank``. Gate copies per cluster (tree-2, route-8) and the ECO's threshold swaps
+       (route-8, route-9, route-13, route-15, route-16) were tried. The worst functional hold miss runs from the
+       message input buffer into the write data of a receive ring macro; such misses need buffers on the
+       routed database, which the threshold-only ECO cannot add. The shift-mode hold paths run from the
+       AXI4-Lite inputs and ``scan_in[1]`` into the register file, whose shift clock arrives after the mean that
+       the input delays refer to. The flow's shift hold stage never sees them, because its sessions read the
+       kit's Liberty, in which a gate whose test enable is held at 1 passes no clock (record route-10); a
+       repair that saw them cost 89 ps of functional setup on the tree's estimate (record tree-3).
    * - clock-report
-     - insertion 458.2 ps at SS against 350; skew 146.1 ps at SS against 80; the gate spread (10.9 ps) and the
-       divider path (401.8 ps against 420) pass
-     - Five tree structures were tried (route-3, route-4, route-5, route-8, route-9), and route-15 changed the
-       routing of the tree. The latest sinks lie below the bank group 0 gate, whose leaves spread from 340.0
-       to 458.2 ps at SS, against at most 406.4 ps in the other branches (record route-15).
+     - insertion 389.9 ps at SS against 350; skew 85.7 ps at SS against 80; TT and FF pass, as do the gate
+       spread (2.9 ps) and the divider path (381.6 ps against 420)
+     - Five tree structures were tried (route-3, route-4, route-5, route-8, route-9), route-15 changed the
+       routing of the tree and route-16 the placement of its feed lines. The latest sink lies in bank group 0,
+       246 ps below its gate, where the plan budgets 35 ps through the gate and 165 ps below it (record
+       route-16).
 
 Known weak points
 -----------------
 
 - Insertion delay and skew miss their limits at SS (items clock-report, DR-10 and DR-11 of the design
   review). The NIC balances against the block's mean arrival, which the integration notes give.
-- The post-tree hold repair adds about 15,000 buffers on the placement estimate, with its buffer cap raised
-  to 35%, and the hold repair after global routing about 2,400 more (database counts of route-15; the repairs' own
-  messages give other numbers). Most of them drive scan-in pins (record route-10).
+- The post-tree hold repair adds thousands of buffers on the placement estimate, with its buffer cap raised
+  to 35%, and the hold repair after global routing 1,392 more in route-16 (its own message). Most of the
+  post-tree ones drive scan-in pins (record route-10).
 - Shift-mode hold into the register file stays open. The scan shift test runs without cell delays, so it
   shows the chains correct in function only.
 - The flow's ``scan_shift`` sessions (the shift hold stage after the tree) read the kit's Liberty, in which a
   clock gate whose test enable is held at 1 passes no clock, so registers behind clock gates are untimed
   there; sign-off and the hand-off models read the libraries without that condition.
 - The workload's standard-cell power rose from 30.38 mW (route-8) to 54.54 mW (route-9, route-10); the cause
-  was not traced, and route-8's database is no longer at hand. Route-15 reads 54.62 mW and an idle ratio of
-  11.34% (``make idle-power``).
+  was not traced, and route-8's database is no longer at hand. Route-16 reads 52.68 mW and an idle ratio of
+  10.95% (``make idle-power``).
 - The macros have typical-only abstract views. Their timing is derated by 10%, and their power, which feeds
   the IR drop and the power figures, is an estimate.
 - The ECO on the routed database swaps threshold flavours only. The ECO with detailed routing (``make

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. ``runs/signoff.csv`` is generated: the sign-off command
-writes it with ``--record`` (last from run route-15), and it is not edited
+writes it with ``--record`` (last from run route-16), and it is not edited
 by hand. Setup figures are at SS with 5% derates and the
 uncertainty in, hold at FF. Placed figures use ideal clocks and estimated wires. Area is the standard-cell area
 with macros, in um2.
@@ -270,3 +270,25 @@ with macros, in um2.
      - --
      - --
      - eco-1
+   * - tree-3
+     - 7db1d2d, route-14's stages up to placement
+     - the tree and the shift hold stage (stopped by its check on the setup total), then global routing on the
+       tree's database
+     - -39 (global-route estimate)
+     - --
+     - +8 (global-route estimate)
+     - 0
+     - --
+     - --
+     - tree-3
+   * - route-16
+     - b57b8a1, empty build
+     - ``make signoff``: every stage, with the feed lines placed along the straight line to their ends, full
+       sign-off, own checks
+     - -7
+     - -10
+     - -40 (``scan_shift`` at FF); -12 in ``func`` at FF
+     - 0
+     - 0 (router); 0 (deck)
+     - 15,369 (cells only, sign-off)
+     - route-16
