@@ -15,7 +15,7 @@ buffer.
    * - field
      - value
    * - release commit
-     - RELEASE_COMMIT, which added the run record route-16
+     - 1ee6aae, which added the run record route-16
    * - flow run behind every figure
      - route-16, ``make signoff NUM_CORES=11 SIGNOFF_ARGS=--record`` in a fresh clone of commit b57b8a1 with an
        empty ``build/``, every stage from synthesis to the project's checks. The later commits of the release

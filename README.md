@@ -14,7 +14,7 @@ control, green bank group 0, teal bank group 1, purple receive, red ungated, blu
 
 ## Targets and results
 
-Release 1.5 is commit RELEASE_COMMIT, which added the run record route-16. Route-16 is
+Release 1.5 is commit 1ee6aae, which added the run record route-16. Route-16 is
 `make signoff NUM_CORES=11 SIGNOFF_ARGS=--record` in a fresh clone of commit b57b8a1 with an empty `build/`,
 so every stage from synthesis to the project's checks ran in it.
 
