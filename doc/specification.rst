@@ -281,7 +281,10 @@ the ungated buffer and the ``clk_ctl`` multiplexer the tree is built by the flow
 Every group of at most 28 registers within 20 um gets a leaf driver, every ten leaf drivers within 25 um a
 cluster driver, and the cluster drivers within 100 um a region buffer, unless there are only one or two of them.
 Feed lines of repeaters every 60 um run from the gate to the region buffers, and up to four region buffers within
-40 um share one line. No other repeater is put on a feed line. A fine-grained
+40 um share one line. A line's repeaters lie along the straight line from the gate to the line's end, because
+every branch root sits in the trunk's band, and lines that first ran along the band crowded the only horizontal
+clock layer over the staging macros (M6). No other repeater is put on a feed line. A leaf driver of more than
+20 registers is a BUFx5, one of fewer a BUFx4. A fine-grained
 gate whose registers form one leaf group is their leaf driver. A larger one drives leaf buffers and is copied
 once for each cluster of them, in the place of the cluster buffer, so that its enable reaches a few copies
 rather than one per leaf group. Delay buffers then raise the early leaves into a 48 ps window below the latest. The ``clk_ctl`` multiplexer stands beside the divider at the hub,
