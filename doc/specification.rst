@@ -283,7 +283,7 @@ cluster driver, and the cluster drivers within 100 um a region buffer, unless th
 Feed lines of repeaters every 60 um run from the gate to the region buffers, and up to four region buffers within
 40 um share one line. A line's repeaters lie along the straight line from the gate to the line's end, because
 every branch root sits in the trunk's band, and lines that first ran along the band crowded the only horizontal
-clock layer over the staging macros (M6). No other repeater is put on a feed line. A leaf driver of more than
+clock layer over the staging macros (M6). No other repeater is put on a feed line. A leaf buffer for more than
 20 registers is a BUFx5, one of fewer a BUFx4. A fine-grained
 gate whose registers form one leaf group is their leaf driver. A larger one drives leaf buffers and is copied
 once for each cluster of them, in the place of the cluster buffer, so that its enable reaches a few copies
