@@ -284,7 +284,7 @@ Feed lines of repeaters every 60 um run from the gate to the region buffers, and
 40 um share one line. A line's repeaters lie along the straight line from the gate to the line's end, because
 every branch root sits in the trunk's band, and lines that first ran along the band crowded the only horizontal
 clock layer over the staging macros (M6). No other repeater is put on a feed line. A leaf buffer for more than
-20 registers is a BUFx5, one of fewer a BUFx4. A fine-grained
+20 registers is a BUFx5, one for 20 or fewer a BUFx4. A fine-grained
 gate whose registers form one leaf group is their leaf driver. A larger one drives leaf buffers and is copied
 once for each cluster of them, in the place of the cluster buffer, so that its enable reaches a few copies
 rather than one per leaf group. Delay buffers then raise the early leaves into a 48 ps window below the latest. The ``clk_ctl`` multiplexer stands beside the divider at the hub,
