@@ -104,7 +104,7 @@ Python 3 with its Tcl interface (tkinter), through which `make check-views` read
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after a check of the tools |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks (the goals, whose outline figure needs a layout, are judged by the full run); the flow through global placement with the floorplan, macro and supply checks; `signoff --early` on that database; the scan shift and four-state checks; and the floorplan, placement and four-state checks on their bad inputs, which must fail. It took 27 minutes on 8 threads at commit 1e4baa7, and 34 at 52d8073, 33 at e1f9daa, 32 at 091d98d, 33 at 2de3ff3 and 38 at 95ef417, each on 4 threads beside flow runs or a sign-off run, 37 at 7c17917 on 4 threads, 61 at 688d3ef on 4 threads beside a flow run, 54 at 205a3df on 4 threads beside route-13, 61 at c194412 on 4 threads beside a sign-off run, 34 at 163a219 on 4 threads beside route-14, 40 at a713d67 on 4 threads, 43 at 46bff4d on 4 threads beside route-15, 48 at af537b4 on 4 threads beside a release run, and 38 at b57b8a1 on 4 threads beside route-16 |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks (the goals, whose outline figure needs a layout, are judged by the full run); the flow through global placement with the floorplan, macro and supply checks; `signoff --early` on that database; the scan shift and four-state checks; and the floorplan, placement and four-state checks on their bad inputs, which must fail. It took 27 minutes on 8 threads at commit 1e4baa7, and 34 at 52d8073, 33 at e1f9daa, 32 at 091d98d, 33 at 2de3ff3 and 38 at 95ef417, each on 4 threads beside flow runs or a sign-off run, 37 at 7c17917 on 4 threads, 61 at 688d3ef on 4 threads beside a flow run, 54 at 205a3df on 4 threads beside route-13, 61 at c194412 on 4 threads beside a sign-off run, 34 at 163a219 on 4 threads beside route-14, 40 at a713d67 on 4 threads, 43 at 46bff4d on 4 threads beside route-15, 48 at af537b4 on 4 threads beside a release run, 38 at b57b8a1 on 4 threads beside route-16, and 29 at 012ff3c on 8 threads beside an ECO trial |
 | `make bench-sizes` | the bench at 24 and 48 contexts |
 | `make idle-power` | the idle power ratio on a gate-level netlist |
 | `make handoff`, `make check-views` | the hand-off views from the routed database (GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC, scan chain table) and their read-back check; `check-views-bad` must fail |
