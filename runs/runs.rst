@@ -292,3 +292,13 @@ with macros, in um2.
      - 0 (router); 0 (deck)
      - 15,369 (cells only, sign-off)
      - route-16
+   * - eco-3
+     - b57b8a1, on route-16's routed database (trial)
+     - ``make eco-route``, ``make eco-route-final``, sign-off of slack, electrical and routing only
+     - -59
+     - -59
+     - -0.4 (``func`` and ``scan_shift`` at FF)
+     - --
+     - 0 (router)
+     - --
+     - eco-3

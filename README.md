@@ -77,8 +77,9 @@ and route-16 give the causes and the figures.
 
 `make eco-route` (setup, slew, functional hold and shift-mode hold repairs on the extracted parasitics, then
 the whole block routed again from its global routes) and `make eco-route-final` are not part of
-`make signoff` or CI. They were last run at commit 205a3df, on route-13's routed database (trial eco-2,
-record eco-2), and were not run on route-16's layout.
+`make signoff` or CI. They were last run at commit b57b8a1, on route-16's routed database (trial eco-3, record
+eco-3): hold was met but for 0.4 ps at one endpoint, while the whole detailed route left 31 pins over the slew
+limit and setup at -59.3 ps, so the ECO is not in the release.
 
 The project's own scripts measure only what the sign-off command does not: insertion delay, skew and gate
 spread (`make clock-report`, `make clock-table`), free M7 tracks, top layer, SLVT share, outline and
